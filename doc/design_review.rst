@@ -1,0 +1,183 @@
+Arbutus-DSC design review
+=========================
+
+We reviewed the plan before design work in three independent passes, one for
+ordinary operation, one for limits, errors and mode changes, and one for
+budgets. Each pass started from the requirements and the plan alone, worked
+concrete cases through the plan step by step, recomputed its budgets, and kept
+only the faults it could show with a failing case. A second reading of the
+plan and the requirements found cases 11 to 15. All cases were worked by hand,
+and nothing was simulated or run for the review itself. The fixes are in the
+specification.
+
+Testbench runs are named by their ``+test=`` plusarg. Flow runs are named by
+the figure they produce.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With the host's chunk order (240 words of slice 0, then 240 of slice 1)
+       and lockstep decode, a rate buffer must hold a whole chunk plus the
+       drift between the slices in 256 words. A flat left half beside a busy
+       right half fills RB0, ``strm_ready`` drops with a slice-0 word at the
+       head, RB1 runs dry, and the stall holds both lanes for good.
+     - high
+     - The stream interleaves the slices word by word, so both rate buffers
+       fill at the same rate. ``rc_model_size`` is limited, and an image
+       outside the limit is refused and flagged.
+     - ``drift``
+   * - 2
+     - A read issued at one edge whose capture register is held by a stall
+       at the next takes X or another word, because read data lasts one
+       cycle. Holding the fill side with the stall instead deadlocks a stall
+       that waits on a fill. The platform's SRAM models also OR write data
+       into the old word.
+     - high
+     - Every SRAM read is issued and captured outside the stall. Fill writes
+       are never held and have priority. The SRAM wrappers name the project's
+       own overwrite models.
+     - ``stall_phases``, also on the netlist
+   * - 3
+     - After a core reset alone, up to 1,024 prefetch reads left in the fabric
+       while ``fs_rd_rsp_ready`` was low arrive as the new frame's data. A
+       word accepted at the edge where a synchronous reset takes effect is
+       lost.
+     - high
+     - The synchronized reset gates every handshake output on the edge that
+       resets the logic. The fabric's read channels are reset with the core,
+       which the interface description requires of the chip.
+     - ``core_reset``
+   * - 4
+     - A toggle flag that flips on ``ring_rst_n`` alone fakes a commit. The
+       image in the ring can be shifted by other blocks on the chain during
+       the frame or more before the core loads it.
+     - high
+     - A commit copies the image into an update register apart from the shift
+       path, and a request and acknowledge handshake carries it into ``clk``.
+       Each reset clears its own side. A commit while one is pending is
+       refused and flagged in status.
+     - ``ring_reset``, ``commit_shift``, ``commit_pending``, and the crossing
+       check in sign-off
+   * - 5
+     - When ``strm_sof`` of the next frame is taken, up to a line of the
+       current frame is still in the rate buffers and the pipeline, so the
+       settings and frame-store bases change under it.
+     - medium
+     - The next frame's first word waits until the last word has left the
+       pixel port and the write-back queue is empty (drained frame boundary).
+     - ``settings_change``
+   * - 6
+     - With ``pix_ready`` high and an internal stall of four cycles, the held
+       output word moves in every stalled cycle.
+     - medium
+     - ``pix_valid`` is the output valid ANDed with the inverse of the
+       registered stall.
+     - ``small_frame``, with the line-length and ready assertions of every
+       run
+   * - 7
+     - Three lanes need a 90-bit pixel port, three-pixel frame-store words and
+       twelve macros, against the two-slice host format, the 60-bit port and
+       nine macros.
+     - medium
+     - The slice count is fixed at two. The planned size is corrected from
+       the first synthesis rather than padded or cut.
+     - first synthesis cell count
+   * - 8
+     - The outline was sized from pre-layout cells. Hold buffers on the 1,370
+       SRAM inputs and the scan paths, the clock tree, taps and repair add
+       about 25%, and the 2:1 ratio applies to the die, not the core.
+     - medium
+     - The die is sized from the synthesized area plus that allowance, with
+       the ratio on the die, and frozen with the RTL.
+     - floorplan check
+   * - 9
+     - The die centre, where the plan put the clock root, falls inside the
+       macro row between CAL0 and CAL1.
+     - low
+     - The root buffer stands in the band above the macro row, and the clock
+       pin at the mouth of the ``cal_fetch`` column.
+     - clock-tree report
+   * - 10
+     - Wrong figures. The prefetch SRAMs see four accesses in eight cycles,
+       not two. SRAM read data arrives at 240 ps with the derate. The stream
+       port load at full rate was misstated.
+     - low
+     - Figures corrected. Prefetch fill writes have priority.
+     - ``workload``
+   * - 11
+     - A single bit error makes one slice read more bits per pixel. Its rate
+       buffer runs empty while the other fills, the full buffer blocks the
+       ingress, the starved lane stalls the pipeline, and the next
+       ``strm_sof`` never arrives, so the decoder hangs until reset.
+     - high
+     - An empty rate buffer feeds its lane zero words and sets
+       ``stream_error`` when the other is full or the next frame's first word
+       waits. Words after the last decoded group are dropped up to the next
+       ``strm_sof``.
+     - ``escape``
+   * - 12
+     - A core reset alone loses the configuration, and a restart that counts
+       words from a mid-frame word swaps the slices.
+     - high
+     - After a core reset, words are dropped up to the next ``strm_sof``, and
+       that word waits until an image has been applied. The host commits
+       again after every core reset, and ``config_valid`` shows that it took.
+     - ``core_reset``
+   * - 13
+     - An asynchronous reset assertion changes handshake outputs between
+       clock edges, inside the neighbours' setup window.
+     - medium
+     - Each ``reset_sync`` is followed by two plain flops whose output resets
+       the domain and gates its handshake outputs, so both change on a clock
+       edge.
+     - ``core_reset`` (outputs stable between edges when ``rst_n`` falls
+       mid-cycle), and the output budgets in timing
+   * - 14
+     - The plan took the rate-control model size as the drift limit between
+       the slices, but in DSC the buffer fullness can exceed the rate buffer
+       with some parameter sets.
+     - low
+     - None needed. This profile's rate control keeps the fullness within
+       0 to ``rc_model_size`` for every stream (qp 11 near the top, padding
+       below zero), and ``rc_model_size`` is at most 8,192 bits, so the bound
+       in the specification, section Rate-buffer drift, holds.
+     - ``drift`` (noise beside black at the largest ``rc_model_size``)
+   * - 15
+     - A ring reset alone can load a cleared or half-shifted image into the
+       core in the two cycles in which the core still sees the synchronized
+       request.
+     - high
+     - The update register has no reset and changes only on an accepted
+       commit.
+     - ``ring_reset``
+
+High marks a case that stops the block or corrupts its output in normal use.
+Medium marks a failure at a boundary or in sizing that the testbench or the
+flow catches early. We rated cases 9 and 10 low because they changed a
+placement and some figures but not the function, and case 14 low because it
+does not apply to this profile.
+
+Confirmed
+---------
+
+The review also confirmed these parts of the plan as written:
+
+- macro sizes, pin counts (141, 525 and 269) and the macro area of
+  14,012 um2
+- the word widths of the YCoCg pixel (32 bits), the corner pair (63 bits a
+  corner), the prefetch word (120 bits) and the output word (60 bits)
+- the tile alignment of slice 1, so both lanes share the bilinear weights
+- the rotation of the three corner-row SRAMs
+- the pixel port's ready protocol against a timing controller that takes one
+  word after dropping ready
+- the latency table within the 11-cycle limit

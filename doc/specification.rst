@@ -1,0 +1,664 @@
+Arbutus-DSC specification
+=========================
+
+Arbutus-DSC decodes one eye's compressed pixel stream, corrects every pixel for
+panel non-uniformity (demura) and for the panel's response time (overdrive), and
+sends two pixels per cycle to the panel timing controller. The bridge chip
+carries two copies, one per eye, so every figure here is for one eye. The block
+is hardened flat in ASAP7 as the level ``arbutus_dsc``.
+
+Each eye is a 3840 x 3840 panel at 90 Hz with 10-bit RGB, about 1.4 Gpixel/s with
+blanking. The host codes each eye as two slices of 1,920 pixels per line. The two
+slices are decoded by two lanes in lockstep, so pixel x of slice 0 and pixel x of
+slice 1 leave together as one 60-bit output word.
+
+Overview
+--------
+
+The data flow is:
+
+- ``stream_ingress`` takes 64-bit words from the link layer and writes even
+  words to rate buffer RB0 and odd words to RB1.
+- Each ``substream_demux`` turns its rate buffer's bit stream into 48-bit mux
+  words for three funnel shifters (Y, Co and Cg substreams).
+- Each ``slice_decoder`` decodes one three-pixel group every three cycles:
+  entropy decode, rate control, MMAP prediction, inverse quantization and
+  reconstruction. It keeps the previous line in its line-buffer SRAM.
+- ``color_convert`` turns YCoCg-R into 10-bit RGB.
+- ``cal_fetch`` reads delta-coded calibration rows over the 128-bit read port
+  and expands them into three corner-row SRAMs. ``tile_weights`` gives the
+  bilinear weights of the pixel's position in its 8 x 8 tile, shared by both
+  lanes. Each ``demura`` interpolates gain and offset and corrects the pixel.
+- ``frame_writeback`` writes the corrected pixels to the frame store.
+  ``frame_prefetch`` reads last frame's corrected pixels back into two SRAMs
+  ahead of use. Each ``overdrive`` applies the 9 x 9 table per colour.
+- ``pixel_output`` holds the 60-bit output word and its sidebands.
+- ``stall_control`` gathers the stall sources into the registered stall.
+- ``config_ring`` carries the configuration from the register ring into the
+  core at frame boundaries.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - everything but the ring segment
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring segment and update register
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on both clocks in both modes. Timing is signed off at SS
+(0.63 V, 100 C, maximum RC) for setup and at FF (minimum RC) for hold, with 5%
+on-chip variation and 10% on the SRAMs, which have a typical view only.
+
+The rates below are derived for the full 3840 x 3840 panel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - need
+     - capacity
+   * - pixel rate
+     - 1.4 Gpixel/s with blanking
+     - 2.12 Gpixel/s (two lanes at 1.06 GHz)
+   * - stream input
+     - 8 bit/pixel, 11.3 Gbit/s
+     - 67.8 Gbit/s, so the port is 25% busy at 2.12 Gpixel/s
+   * - frame-store read and write
+     - one 64-bit word (two pixels) per output word
+     - one word a cycle each, so neither port has an idle slot at full rate
+   * - calibration read
+     - 161 beats a corner row, one row every 8 lines
+     - one 128-bit beat a cycle, about 1% busy
+
+At full rate one frame takes 3840 x 1920 = 7,372,800 cycles, or 6.96 ms of the
+11.1 ms frame period at 90 Hz. The drain at each frame boundary (below) costs
+about 2,300 cycles.
+
+Coding profile
+--------------
+
+The stream is a restricted DSC 1.2a profile: 4:4:4, 10 bits per component,
+8 bits per pixel, MMAP prediction only (block prediction off), index colour
+history never selected, three substreams with 48-bit mux words, and a
+rate-control model of at most 8,192 bits. The host's encoder and the
+decoder follow the rules of this section exactly, and the reference model
+implements both. Note that the rate control and the size prediction below are
+the project's own simplified forms. Streams from a conforming DSC 1.2a encoder
+were not available, so conformance to the standard has not been tested.
+
+Colour space
+~~~~~~~~~~~~
+
+Pixels are coded in YCoCg-R. For RGB components of 10 bits:
+
+- ``co = R - B``, ``t = B + (co >> 1)``, ``cg = G - t``, ``Y = t + (cg >> 1)``
+- ``Co = co + 1024`` and ``Cg = cg + 1024`` (11 bits, offset binary)
+
+The inverse is ``t = Y - (cg >> 1)``, ``G = cg + t``, ``B = t - (co >> 1)``,
+``R = co + B``, with each result clamped to 0..1023. Shifts are arithmetic. Y
+has the range 0..1023 and Co and Cg 0..2047, so a YCoCg pixel is 32 bits. Each
+component has a midpoint, 512 for Y and 1024 for Co and Cg.
+
+Groups and substreams
+~~~~~~~~~~~~~~~~~~~~~
+
+A slice line of W pixels is cut into W/3 groups of three pixels. Groups are
+numbered through the whole slice in raster order, and no group crosses a line.
+Each component has its own substream: substream 0 carries Y, 1 carries Co and
+2 carries Cg. All bit fields are read most significant bit first.
+
+Prediction
+~~~~~~~~~~
+
+Each component of pixel (x, y) is predicted from the reconstructed left
+neighbour ``a`` (x-1, y), the pixel above ``b`` (x, y-1) and the pixel above
+left ``c`` (x-1, y-1):
+
+- first line of the slice, x = 0: the midpoint
+- first line of the slice, x > 0: ``a``
+- later lines, x = 0: ``b``
+- later lines, x > 0: ``clamp(a + b - c, min(a, b), max(a, b))``
+
+Pixels inside a group are predicted in order, so the second pixel uses the
+reconstructed first as its left neighbour.
+
+Quantization and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quantization parameter ``qp`` (0..11) of a group gives a level for each
+component: ``qlevel = qp`` for Y and ``qlevel = qp + 1`` for Co and Cg. For a
+prediction P and a quantized residual q, the decoder reconstructs
+``clamp(P + q * 2^qlevel, 0, max)``, where max is 1023 for Y and 2047 for Co
+and Cg.
+
+The encoder forms ``d = x - P`` and
+``q = sign(d) * ((|d| + (2^qlevel >> 1)) >> qlevel)``, limited to -1024..1023,
+and uses the reconstructed value, not the source, as the neighbour of later
+pixels.
+
+Size prediction
+~~~~~~~~~~~~~~~
+
+The required size of a component in a group, ``req``, is the least number of
+bits s such that all three residuals lie in -2^(s-1)..2^(s-1)-1, and 0 when all
+three are zero. It is at most 11.
+
+The predicted size of a component in group g is:
+
+- 0 when ``qp`` of group g is 11
+- otherwise ``clamp(req(g-1) + qlevel(g-1) - qlevel(g), 0, 11)``
+
+For the first group of a slice, ``req(g-1)`` is 0 and ``qlevel(g-1)`` equals
+``qlevel(g)``.
+
+Entropy code
+~~~~~~~~~~~~
+
+For each group, each substream holds one unit for its component: a prefix and
+then three residuals.
+
+- The prefix is read one bit at a time. Let ``limit = 12 - predicted size``.
+  Leading ones are counted up to ``limit``. If a zero ends the run after k < limit
+  ones, the prefix is k + 1 bits long and the size is ``predicted + k``. If
+  ``limit`` ones are read, the prefix is ``limit`` bits long, the size is 11,
+  and the unit is an escape.
+- When the size is above 0, three residuals of that many bits follow, in
+  pixel order, in two's complement.
+- A unit is therefore at most 12 + 33 = 45 bits.
+
+The encoder codes ``size = max(req, predicted)`` with ``size - predicted`` ones
+and a zero, and never writes an escape. An escape in the Y substream is the
+index colour history code, which this profile never selects. An escape in any
+substream is flagged as a stream error (status bit ``stream_error``) and
+decoded as written, with size 11, so decoding goes on.
+
+Rate control
+~~~~~~~~~~~~
+
+The rate-control fullness F starts at 0 at each slice. A group uses ``cost``
+bits, the sum of its three units. After each group:
+
+- ``F = F + cost - 24`` (24 bits a group at 8 bits a pixel)
+- if F is now below 0, the demultiplexer drops one whole 48-bit mux word of
+  padding and F is increased by 48
+
+The ``qp`` of the next group is found from F:
+
+- if ``F > rc_model_size - 136``, qp is 11
+- otherwise the level is the number of thresholds ``rc_threshold[0..13]``
+  that F exceeds (0..14), and qp is ``rc_qp[level]``
+
+At qp 11 every residual quantizes to 0 and every predicted size is 0, so such a
+group costs exactly 3 bits and F falls by 21. A group at F no higher than
+``rc_model_size - 136`` costs at most 135 bits, so F never exceeds
+``rc_model_size - 25``. Padding keeps F at 0 or above. F therefore stays in
+0..rc_model_size for every stream, valid or not. The encoder uses the same rule
+and emits the padding word.
+
+Substream multiplexing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder's demultiplexer keeps one funnel shifter per substream. The
+encoder orders its mux words as the decoder asks for them:
+
+1. At the start of a slice, one mux word each for Y, Co and Cg, in that order.
+2. After each group except the last of the slice, in this order: the padding
+   word if rate control asks for one, then for Y, Co and Cg in turn one mux word
+   if that funnel holds fewer than 48 bits.
+
+Each funnel therefore holds at least 48 bits when a group is decoded, and at
+most 95. A substream whose bits run out is continued with zeros to fill its
+last mux word.
+
+Stream format
+~~~~~~~~~~~~~
+
+A slice's bit stream is its mux words in request order, packed most
+significant bit first into 64-bit words, with the last word filled with zeros.
+The shorter of the two slices' streams is extended with zero words to the
+length of the longer. The frame's stream then interleaves them word by word:
+word 0 belongs to slice 0, word 1 to slice 1, and so on. The first word of a
+frame is sent with ``strm_sof`` high and no other word has it. The link layer
+puts the host's chunks into this order.
+
+A frame of H lines and slices of W pixels holds at most
+``2 x ceil((24 x W x H / 3 + rc_model_size + 144) / 64)`` words.
+
+Rate-buffer drift
+~~~~~~~~~~~~~~~~~
+
+Both rate buffers are filled at the same rate, and both lanes decode the same
+group in the same cycle. After group g a slice has taken ``24 g + F(g)`` bits
+from its rate buffer for its units and its padding, plus what its funnels and
+its read-ahead hold. With F in 0..8,192, the funnels at
+48..95 bits each (at most 141 bits of difference over three) and a read-ahead of
+at most three 64-bit words, the two slices' rate buffers differ by at most
+8,192 + 141 + 192 = 8,525 bits, or 134 words. A rate buffer has 256 words, so
+when one is full the other still holds at least 122 words, and the ingress can
+always write the word that the starved lane needs.
+
+Rate-control parameters are limited so this holds: ``rc_model_size`` must lie
+in 1,024..8,192, and an image outside this range is refused (below).
+
+A corrupt stream can still break the bound, for example when a bit error turns
+every unit into an escape. Two rules keep the block running:
+
+- When a rate buffer is empty and the other is full, or when the next frame's
+  first word is waiting at the ingress, an empty rate buffer gives zero words
+  to its lane instead of stalling, and ``stream_error`` is set.
+- Words that arrive after both lanes have decoded the last group of the frame
+  are taken and dropped, up to the next word with ``strm_sof``.
+
+A corrupt frame can therefore cost one frame of wrong pixels but never stops
+the block.
+
+Calibration
+-----------
+
+Demura corrects each pixel with a gain and an offset per colour, given at the
+corners of 8 x 8 tiles. A frame of H lines and two slices of W pixels has
+``H/8 + 1`` corner rows of ``C = 2W/8 + 1`` corners (481 at full width). Slice 1
+starts 1,920 pixels in, a multiple of the tile, so both lanes always sit at the
+same place in their tiles and use the same weights.
+
+Corner values
+~~~~~~~~~~~~~
+
+Per colour a corner holds a 12-bit unsigned gain with 11 fraction bits (2048 is
+1.0) and a 9-bit two's-complement offset in output codes.
+
+Calibration memory format
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Corner row r is stored from byte address ``cal_base + 16 x r x B``, where
+``B = 1 + ceil((C - 1) / 3)`` beats of 128 bits (161 at full width). Beat 0
+holds corner 0 absolutely, in bits 62:0. Each later beat j holds deltas for
+corners 3j-2, 3j-1 and 3j in bits 41:0, 83:42 and 125:84. Deltas past the last
+corner are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - absolute corner (21 bits a colour)
+     - delta (14 bits a colour)
+   * - colour k (R, G, B = 0, 1, 2)
+     - bits 21k+20 : 21k
+     - bits 14k+13 : 14k
+   * - gain
+     - bits 11:0 of the field, unsigned
+     - bits 7:0 of the field, signed
+   * - offset
+     - bits 20:12 of the field, signed
+     - bits 13:8 of the field, signed
+
+A corner is the previous corner plus its deltas, the gain modulo 4096 and the
+offset modulo 512 in two's complement.
+
+Corner rows in the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cal_fetch`` expands a row into one corner-row SRAM: word k holds corner 2k
+in bits 62:0 and corner 2k+1 in bits 125:63, in the absolute format. A full row
+takes 241 words. The three SRAMs rotate: while tile row t is shown, one holds
+corner row t, one row t+1, and the third is filled with row t+2.
+
+Demura
+------
+
+For the pixel at x in slice s (0 or 1) and line y, let ``cx = s W/8 + (x >> 3)``,
+``cy = y >> 3``, ``fx = x & 7`` and ``fy = y & 7``. The corners are
+``(cx, cy)``, ``(cx+1, cy)``, ``(cx, cy+1)`` and ``(cx+1, cy+1)`` with the
+weights (in eighths, squared)
+
+- ``w00 = (8 - fx)(8 - fy)``, ``w10 = fx (8 - fy)``
+- ``w01 = (8 - fx) fy``, ``w11 = fx fy``
+
+For each colour, with p the 10-bit input:
+
+- ``G = (w00 g00 + w10 g10 + w01 g01 + w11 g11 + 32) >> 6``
+- ``O = (w00 o00 + w10 o10 + w01 o01 + w11 o11 + 32) >> 6``, arithmetic
+- ``out = clamp((p G + 2048 O + 1024) >> 11, 0, 1023)``, arithmetic
+
+This is pixel times gain plus offset, rounded half up and clamped. With demura
+off, ``out = p``.
+
+Overdrive
+---------
+
+Overdrive works on the demura output of this frame (the current value) and the
+demura output of the previous frame at the same place (the previous value),
+which is read back from the frame store. For each colour, a table of 9 x 9
+signed 8-bit deltas is indexed by previous value i and current value j in steps
+of 128 codes.
+
+For a previous value u and a current value v: ``i = u >> 7``, ``fu = u & 127``,
+``j = v >> 7``, ``fv = v & 127``, and
+
+- ``d = (T[i][j](128-fu)(128-fv) + T[i+1][j] fu (128-fv) + T[i][j+1](128-fu) fv + T[i+1][j+1] fu fv + 8192) >> 14``, arithmetic
+- ``out = clamp(v + d, 0, 1023)``
+
+Overdrive is active in a frame when ``overdrive_en`` is set, the previous frame
+was written back, and no configuration was applied at the boundary between
+them. Otherwise ``out = v`` and no frame-store read is issued.
+
+Frame store
+-----------
+
+When ``overdrive_en`` is set, every demura output word (both lanes of one x) is
+written to the frame store, at byte address ``base + 8 (y W + x)``, as
+``{4'b0, lane 1 pixel, lane 0 pixel}`` with each pixel packed as
+``{R, G, B}`` (R in bits 29:20). The frame store holds two frames. Frame n
+writes at ``fs_base[n mod 2]`` and reads at ``fs_base[(n+1) mod 2]``, where n
+counts frames from the last core reset. The reads of a frame therefore never
+meet its writes. Reads are issued in address order and responses return in
+request order.
+
+``frame_prefetch`` keeps up to 1,024 pixel pairs read ahead, four pixels of a
+lane to an SRAM word. At full rate the read port is busy every cycle, so the
+read-ahead only grows while the pipeline stalls for another reason, and the
+first pixel of a frame waits for the first response. The read-ahead covers a
+frame-store read latency of up to 1,000 cycles (1.06 us) with no stall.
+
+Output
+------
+
+The output word carries the lanes' pixels ``{lane 1, lane 0}``, each packed as
+``{R, G, B}``. ``pix_sof`` marks the first word of a frame and ``pix_eol`` the
+last word of each line.
+
+Pipeline and latency
+--------------------
+
+The pipeline is one set of registers held by one registered stall. The stall
+sources are:
+
+- ``pix_ready`` low
+- a rate buffer that cannot supply a mux word the demultiplexer will need
+- corners or prefetched pixels that have not arrived
+- a write-back queue that is nearly full
+
+They are ORed into ``stall_q``, which holds every pipeline register in the next
+cycle. Each source is therefore raised one cycle before its unit would run dry.
+``stall_q`` is replicated by region, and the replicas are kept through
+synthesis. The stall drives the enables of the pipeline's clock gates. SRAM
+reads and their capture registers, and all fill writes (stream words,
+calibration and frame-store responses), are outside the stall, because a read
+word lasts one cycle and a stall that waits on a fill would never clear.
+
+A group leaves the decoder every three cycles, one reconstructed pixel a cycle.
+From the register that first holds a reconstructed pixel to the output register
+the latency is 10 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - reconstructed pixel register (stage 0)
+     - 0
+   * - colour conversion, and weights times corners
+     - 1
+   * - gain and offset sums
+     - 1
+   * - pixel times gain
+     - 2
+   * - offset, round and clamp
+     - 1
+   * - overdrive index and table select
+     - 1
+   * - overdrive interpolation
+     - 2
+   * - add and clamp
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 10
+
+The limit is 11 cycles, so one cycle is spare.
+
+Pixel port
+~~~~~~~~~~
+
+The pixel port has a ready latency of one cycle. A word moves in a cycle in
+which ``pix_valid`` is high and ``pix_ready`` was high in the cycle before.
+``pix_valid`` is the output register's valid ANDed with the inverse of
+``stall_q``, so a word held through a stall is sent once, and the timing
+controller sees at most one word after it drops ready.
+
+Configuration ring
+------------------
+
+The ring segment is a chain of 151 registers of 16 bits in ``ring_clk``. While
+``ring_shift`` is high, each register takes the one before it on every
+``ring_clk`` edge: register 0 takes ``ring_data_in`` and ``ring_data_out`` is
+register 150. The host shifts register 150 first and register 0 last.
+Register 150 is the status register: while ``ring_shift`` is low it is loaded
+with the status on every edge, and shifting reads it out.
+
+Commit
+~~~~~~
+
+A ``ring_commit`` pulse while ``ring_shift`` is low copies registers 0 to 149
+into the update register and raises a request, unless a request is still
+pending, in which case the commit is refused and ``commit_refused`` is set. The
+update register is apart from the shift path, so later shifting for other
+blocks on the ring cannot disturb it. It has no reset, so it changes only on an
+accepted commit.
+
+The request crosses into ``clk`` through synchronizers. The core applies the
+update register at the next drained frame boundary and acknowledges. An image
+that breaks the limits below is not applied, sets ``config_error``, and is
+acknowledged all the same. The request is pending from the commit until the
+ring side sees the acknowledge fall again.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name
+     - bits
+     - limits
+   * - 0
+     - ``control``
+     - 0 ``demura_en``, 1 ``overdrive_en``
+     -
+   * - 1
+     - ``slice_width``
+     - 10:0, pixels per slice line
+     - 48..1920, a multiple of 24
+   * - 2
+     - ``frame_height``
+     - 11:0, lines
+     - 8..3840, a multiple of 8
+   * - 3
+     - ``rc_model_size``
+     - 13:0, bits
+     - 1024..8192
+   * - 4 to 17
+     - ``rc_threshold[0..13]``
+     - 13:0, bits
+     -
+   * - 18 to 21
+     - ``rc_qp[0..14]``
+     - 4 bits each, ``rc_qp[k]`` in register 18 + k/4, bits 4(k mod 4)+3 : 4(k mod 4)
+     - 0..11
+   * - 22, 23
+     - ``cal_base``
+     - 27:0, byte address, low half first
+     - a multiple of 16
+   * - 24, 25
+     - ``fs_base[0]``
+     - 27:0, byte address, low half first
+     - a multiple of 8
+   * - 26, 27
+     - ``fs_base[1]``
+     - as ``fs_base[0]``
+     - a multiple of 8
+   * - 28 to 149
+     - ``od_table``
+     - 243 bytes, byte k in register 28 + k/2, low byte for even k
+     -
+   * - 150
+     - ``status`` (read only)
+     - see below
+     -
+
+Table byte ``81 c + 9 i + j`` is ``T[i][j]`` of colour c (R, G, B = 0, 1, 2),
+signed. Bits that the table does not name are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - name
+     - meaning
+   * - 0
+     - ``commit_pending``
+     - a request has not completed its handshake
+   * - 1
+     - ``commit_refused``
+     - a commit was refused since the last accepted one
+   * - 2
+     - ``config_error``
+     - the last image the core took was refused
+   * - 3
+     - ``stream_error``
+     - an escape or a starved rate buffer was seen since the core last applied an image
+   * - 4
+     - ``config_valid``
+     - the core holds an applied image since its last reset
+   * - 5
+     - ``frame_active``
+     - the core is inside a frame
+
+``commit_refused`` is cleared by the next accepted commit. ``config_error``
+and ``stream_error`` are cleared when the core applies an image and by a core
+reset. Bits 15:6 read as zero. Status bits from the core are synchronized into ``ring_clk`` one by one. Each
+is a level, so a bit may be seen one ring cycle before or after another.
+
+Frames and resets
+-----------------
+
+Frame boundary
+~~~~~~~~~~~~~~
+
+The ingress holds the next frame's first word until the last word of the
+current frame has left the pixel port and the write-back queue is empty. Only
+then is a pending configuration applied, the frame-store bases swapped and the
+first word taken, so no frame runs with mixed settings. The drain costs about
+2,300 cycles, the pipeline depth plus the frame-store latency and the first
+groups of the next frame.
+
+The first word also waits while ``config_valid`` is low. After a core reset the
+core holds no configuration, and the host must commit again.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Each passes
+through its own ``reset_sync`` (two flops that assert asynchronously and release
+on the clock) and then two plain flops, whose output resets the domain's logic
+synchronously and gates its handshake outputs. Both therefore enter reset on
+the same clock edge, and no handshake output changes between edges.
+
+A core reset alone:
+
+- clears the core's active configuration (``config_valid`` low), frame state,
+  rate buffers, prefetch and queues
+- holds ``strm_ready``, ``cal_rsp_ready`` and ``fs_rd_rsp_ready`` low and
+  ``pix_valid``, ``cal_req_valid``, ``fs_rd_req_valid`` and ``fs_wr_valid`` low
+  while it lasts
+- afterwards, takes and drops stream words up to the next ``strm_sof``, and
+  holds that word until a configuration has been applied
+- clears its side of the commit handshake. The fabric's read channels must be
+  reset with the core, so no response is outstanding when a core reset ends.
+
+A ring reset alone clears the ring segment's shift registers, status copy and
+its side of the handshake. The update register keeps its image, so a request
+that the core still sees just after a ring reset loads a complete image. The
+core keeps running with its active configuration.
+
+Modes
+~~~~~
+
+In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
+gate is open through its test enable. Full scan uses ASAP7's SDFH flops, which
+have only QN, so chains invert. There are 16 chains stitched by location,
+chains 0 to 13 in ``clk`` and 14 and 15 in ``ring_clk``, so no chain crosses
+clocks. The reset synchronizers' flops are not scanned.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words used
+     - accesses per 8 cycles
+     - user
+   * - RB0, RB1
+     - ``fakeram_256x64``
+     - 256 (circular)
+     - 1 read, up to 4 writes
+     - rate buffers
+   * - LB0, LB1
+     - ``fakeram7_256x256``
+     - 240 of 8 pixels x 32 bits
+     - 1 read, 1 write
+     - previous reconstructed line
+   * - CAL0 to CAL2
+     - ``fakeram_256x128``
+     - 241 of 2 corners x 63 bits
+     - up to 2 reads, or fill writes
+     - corner rows
+   * - FS0, FS1
+     - ``fakeram_256x128``
+     - 256 of 4 pixels x 30 bits
+     - 2 reads, 2 writes
+     - prefetched pixels of each lane
+
+Every macro is single-ported. Read data arrives 218 ps after the clock (240 ps
+with the 10% derate) and lasts one cycle. Fill writes have priority over reads.
+The platform's behavioural models OR write data into the old word, so the SRAM
+wrappers name the project's own models, which overwrite. The macros' area is
+14,012 um2.
+
+Floorplan
+---------
+
+The die is twice as wide as tall at 56% utilization, counting cells, taps and
+macros over the core. The nine macros stand in one row along the south edge in
+data-flow order, each pin edge facing a column of at least 15 um that holds
+that SRAM's port registers. Above the row a band of about 55 um holds the
+datapath west to east, with both lanes of a stage side by side and what they
+share (tile weights, the overdrive table, the stall register and its
+replicas) between them. Stream pins are on the west edge, calibration and
+frame-store pins on the north, pixel pins on the east, and clocks, resets,
+ring and scan on the south. Signals use M1 to M7, the supply mesh M8 and M9.
+
+The first estimate was 7,900 um2 of cells plus 25% for hold buffers, the
+clock tree, taps and repair, with 14,012 um2 of macros, so a core of about
+41,000 um2 and a die near 290 x 145 um. The first synthesis and placement set
+the real figure, which is frozen with the RTL.
