@@ -196,6 +196,7 @@ bits, the sum of its three units. After each group:
 - ``F = F + cost - 24`` (24 bits a group at 8 bits a pixel)
 - if F is now below 0, the demultiplexer drops one whole 48-bit mux word of
   padding and F is increased by 48
+- if F is now above ``rc_model_size``, it is set to ``rc_model_size``
 
 The ``qp`` of the next group is found from F:
 
@@ -207,8 +208,10 @@ At qp 11 every residual quantizes to 0 and every predicted size is 0, so such a
 group costs exactly 3 bits and F falls by 21. A group at F no higher than
 ``rc_model_size - 136`` costs at most 135 bits, so F never exceeds
 ``rc_model_size - 25``. Padding keeps F at 0 or above. F therefore stays in
-0..rc_model_size for every stream, valid or not. The encoder uses the same rule
-and emits the padding word.
+0..rc_model_size for every valid stream, and the upper limit is never reached.
+It only holds a corrupt stream's fullness in range, where an escape can cost
+45 bits a unit even at qp 11. The encoder uses the same rules and emits the
+padding word.
 
 Substream multiplexing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +240,8 @@ frame is sent with ``strm_sof`` high and no other word has it. The link layer
 puts the host's chunks into this order.
 
 A frame of H lines and slices of W pixels holds at most
-``2 x ceil((24 x W x H / 3 + rc_model_size + 144) / 64)`` words.
+``2 x ceil((24 x W x H / 3 + rc_model_size + 285) / 64)`` words, since the
+funnels hold at most 3 x 95 bits after the last group.
 
 Rate-buffer drift
 ~~~~~~~~~~~~~~~~~
