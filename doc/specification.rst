@@ -567,7 +567,10 @@ Frame boundary
 ~~~~~~~~~~~~~~
 
 The ingress holds the next frame's first word until the last word of the
-current frame has left the pixel port and the write-back queue is empty. Only
+current frame has left the pixel port and the write-back queue is empty. Its
+two-word input buffer can take that word and the one after it from the link
+before then, so ``strm_ready`` stays low only from the third word of the next
+frame on. Neither word reaches a rate buffer before the drain ends. Only
 then is a pending configuration applied, the frame-store bases swapped and the
 first word taken, so no frame runs with mixed settings. The drain costs about
 2,300 cycles, the pipeline depth plus the frame-store latency and the first
@@ -584,6 +587,13 @@ through its own ``reset_sync`` (two flops that assert asynchronously and release
 on the clock) and then two plain flops, whose output resets the domain's logic
 synchronously and gates its handshake outputs. Both therefore enter reset on
 the same clock edge, and no handshake output changes between edges.
+
+A domain leaves reset on the fourth edge of its clock after its reset input
+rises (two synchronizer stages and two plain flops), so the first edge that can
+move a word is the fifth. The core shows this by raising ``strm_ready`` and the
+other ready outputs. The ring has no ready, so the host must not shift or
+commit before the fifth ``ring_clk`` edge after ``ring_rst_n`` rises. A shift
+before then is lost.
 
 A core reset alone:
 

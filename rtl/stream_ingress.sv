@@ -19,6 +19,7 @@ module stream_ingress (
 
   // FRAME SEQUENCING
   input  logic [1:0]  dec_frame_done,
+  input  logic [1:0]  dec_stall_req,
   input  logic        out_frame_done,
   input  logic        wb_idle,
   input  logic        cfg_valid,
@@ -145,7 +146,10 @@ module stream_ingress (
   // The empty buffer then feeds zero words so that the frame can finish.
   assign sof_waiting = head_is_sof & words_wanted;
 
-  assign rb_starve[0] = words_wanted & rb_empty[0] & (rb_full[1] | sof_waiting);
-  assign rb_starve[1] = words_wanted & rb_empty[1] & (rb_full[0] | sof_waiting);
+  // Zero words go only to a lane that is held for want of data. A lane that
+  // merely reads ahead at the end of a frame would otherwise flag a clean
+  // stream as corrupt.
+  assign rb_starve[0] = words_wanted & dec_stall_req[0] & ~dec_frame_done[0] & rb_empty[0] & (rb_full[1] | sof_waiting);
+  assign rb_starve[1] = words_wanted & dec_stall_req[1] & ~dec_frame_done[1] & rb_empty[1] & (rb_full[0] | sof_waiting);
 
 endmodule
