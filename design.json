@@ -80,7 +80,8 @@
       "+test=commit_shift +seed=6",
       "+test=commit_refused +seed=7",
       "+test=settings_change +seed=8",
-      "+test=escape +seed=9"
+      "+test=escape +seed=9",
+      "+test=ring_reset_commit +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
