@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# PHYSICAL VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters [lsort -unique [lmap {label pattern master side} $macro_row {set master}]]
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# TIMING VIEWS AT SS
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
+    }
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# DESIGN
+if {$flow_input eq "netlist"} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $top_module
+} else {
+    read_db $flow_input
+}
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
