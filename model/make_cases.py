@@ -23,14 +23,14 @@ def rc_default():
     return dict(rc_model_size=4096,
                 rc_threshold=[64, 128, 256, 384, 512, 768, 1024, 1280, 1536, 1792, 2048, 2560,
                               3072, 3584],
-                rc_qp=[0, 1, 2, 3, 4, 5, 6, 6, 7, 7, 8, 8, 9, 10, 11])
+                rc_qp=[0, 0, 1, 1, 2, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11])
 
 
 def rc_alternate():
     return dict(rc_model_size=3072,
                 rc_threshold=[32, 96, 192, 320, 448, 640, 896, 1152, 1408, 1664, 1920, 2176,
                               2432, 2688],
-                rc_qp=[1, 2, 3, 4, 5, 6, 7, 7, 8, 8, 9, 9, 10, 10, 11])
+                rc_qp=[1, 1, 2, 2, 3, 3, 4, 4, 5, 6, 7, 8, 9, 10, 11])
 
 
 def rc_largest_drift():
@@ -173,6 +173,7 @@ class Case:
     image_b: Image = None
     switch: int = None
     escape_frame: int = None
+    truncated_frame: int = None
     calibration: list = field(default_factory=list)
 
 
@@ -183,6 +184,10 @@ def case_definition(name):
         width, height = 96, 32
         image = make_image(width, height, True, True, rc_default(), table_a)
         case = Case(name, image, natural_frames(101, width, height, 4, busy=True))
+        # Noise across the middle of slice 0 in the last frame drives the
+        # fullness through every threshold of the default table.
+        noise = np.random.default_rng(102).integers(0, 1024, (16, width, 3))
+        case.frames[3][8:24, :width] = noise
     elif name == "small_frame":
         width, height = 48, 16
         image = make_image(width, height, True, True, rc_default(), table_a)
@@ -205,8 +210,9 @@ def case_definition(name):
         # Overdrive stays off so the clean frame does not depend on the corrupt one.
         width, height = 48, 8
         image = make_image(width, height, True, False, rc_default(), table_a)
-        case = Case(name, image, natural_frames(606, width, height, 2, busy=True))
+        case = Case(name, image, natural_frames(606, width, height, 3, busy=True))
         case.escape_frame = 0
+        case.truncated_frame = 1
     else:
         raise ValueError(name)
     case.calibration = calibration_targets(sum(map(ord, name)) + 7, width, height)
@@ -263,19 +269,22 @@ def build_case(name):
         if index == case.escape_frame:
             lane_words[0], escape_group = inject_escape(lanes[0], image)
         words = frame_stream(*lane_words)
+        if index == case.truncated_frame:
+            # The link ends the frame early, so both lanes run out of words.
+            words = words[:len(words) // 4 * 2]
         stream.extend(words)
 
         result = core.run_frame([word for _, word in words])
         results.append(result)
 
         # SELF-CHECK
-        clean = index != case.escape_frame
+        clean = index not in (case.escape_frame, case.truncated_frame)
         for lane in range(2):
             decode = result.decodes[lane]
             if clean and (decode.recon != lanes[lane].recon or decode.stream_error):
                 raise RuntimeError("%s frame %d lane %d: decoder differs from encoder"
                                    % (name, index, lane))
-            if not clean and not decode.stream_error and lane == 0:
+            if index == case.escape_frame and not decode.stream_error and lane == 0:
                 raise RuntimeError("%s frame %d: escape not flagged" % (name, index))
 
     return dict(case=case, beats=beats, stream=stream, results=results, codes=codes,
@@ -307,7 +316,7 @@ def write_case(directory, built):
     skipped = 0
     output = []
     for result in results:
-        if result.index == case.escape_frame:
+        if result.index in (case.escape_frame, case.truncated_frame):
             skipped += len(result.output)
         output.extend(sof << 61 | eol << 60 | data for sof, eol, data in result.output)
     write_lines(os.path.join(directory, "pix.hex"), output, 16)

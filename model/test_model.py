@@ -208,12 +208,13 @@ def test_starved_lane_reads_zeros():
     assert len(decode.qp) == 48 * 8 // 3
 
 
-def test_escape_case_flags_only_the_corrupt_frame(cases):
+def test_escape_case_flags_only_the_corrupt_frames(cases):
     built = cases["escape"]
-    first, second = built["results"]
+    first, short, clean = built["results"]
     assert first.decodes[0].escapes[0] == (built["escape_group"], 0)
-    assert not any(decode.stream_error for decode in second.decodes)
-    assert not first.writes and not second.writes
+    assert all(decode.starved for decode in short.decodes)
+    assert not any(decode.stream_error for decode in clean.decodes)
+    assert not first.writes and not short.writes and not clean.writes
 
 
 # COLOUR SPACE
@@ -362,6 +363,8 @@ def test_written_vector_files(tmp_path):
         assert len(lines("ring_a.hex")) == len(lines("ring_b.hex")) == 150
         assert len(lines("pix.hex")) == counts[1] == counts[4] * counts[6] * counts[7]
         if built["case"].escape_frame is not None:
-            assert int(lines("pix_skip.hex")[0], 16) == len(built["results"][0].output)
+            skipped = sum(len(result.output) for result in built["results"]
+                          if result.index in (built["case"].escape_frame, built["case"].truncated_frame))
+            assert int(lines("pix_skip.hex")[0], 16) == skipped
         assert counts[6:] == [built["case"].image_a.slice_width,
                               built["case"].image_a.frame_height]
