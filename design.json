@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=small_frame +seed=1",
-      "+test=small_frame +seed=2",
+      "+test=tall +seed=2",
       "+test=core_reset +seed=3",
       "+test=ring_reset +seed=4",
       "+test=drift +seed=5",

@@ -14,15 +14,15 @@ from arbutus.correction import BEAT_BYTES, corner_grid
 CAL_BASE = 0x0100000
 FS_BASE = [0x0400000, 0x0800000]
 NEVER = 0xFFFFFFFF
-CASE_NAMES = ("workload", "small_frame", "drift", "settings_change", "reset_case", "escape")
+CASE_NAMES = ("workload", "small_frame", "drift", "settings_change", "reset_case", "escape", "tall")
 
 
 # RATE-CONTROL SETTINGS
 
 def rc_default():
     return dict(rc_model_size=4096,
-                rc_threshold=[64, 128, 256, 384, 512, 768, 1024, 1280, 1536, 1792, 2048, 2560,
-                              3072, 3584],
+                rc_threshold=[64, 128, 256, 384, 512, 768, 1024, 1280, 1536, 1792, 2048, 2304,
+                              2816, 3328],
                 rc_qp=[0, 0, 1, 1, 2, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11])
 
 
@@ -186,8 +186,8 @@ def case_definition(name):
         case = Case(name, image, natural_frames(101, width, height, 4, busy=True))
         # Noise across the middle of slice 0 in the last frame drives the
         # fullness through every threshold of the default table.
-        noise = np.random.default_rng(102).integers(0, 1024, (16, width, 3))
-        case.frames[3][8:24, :width] = noise
+        noise = np.random.default_rng(102).integers(0, 1024, (24, width, 3))
+        case.frames[3][4:28, :width] = noise
     elif name == "small_frame":
         width, height = 48, 16
         image = make_image(width, height, True, True, rc_default(), table_a)
@@ -213,6 +213,15 @@ def case_definition(name):
         case = Case(name, image, natural_frames(606, width, height, 3, busy=True))
         case.escape_frame = 0
         case.truncated_frame = 1
+        # The same image again before frame 1 clears stream_error, so the
+        # starved lanes of the short frame must set it on their own.
+        case.image_b = image
+        case.switch = 1
+    elif name == "tall":
+        # Over 64 corner rows, so every bit of the row counters is used.
+        width, height = 48, 520
+        image = make_image(width, height, True, False, rc_default(), table_a)
+        case = Case(name, image, natural_frames(707, width, height, 1, busy=True))
     else:
         raise ValueError(name)
     case.calibration = calibration_targets(sum(map(ord, name)) + 7, width, height)
@@ -268,6 +277,10 @@ def build_case(name):
         lane_words = [code.words for code in lanes]
         if index == case.escape_frame:
             lane_words[0], escape_group = inject_escape(lanes[0], image)
+            # Spare zero words after each slice, which the lanes drop once the
+            # frame is decoded, so the corrupt lane ends the frame without
+            # starving and only the escape flags the error.
+            lane_words = [list(words) + [0] * 16 for words in lane_words]
         words = frame_stream(*lane_words)
         if index == case.truncated_frame:
             # The link ends the frame early, so both lanes run out of words.
