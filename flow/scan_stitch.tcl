@@ -169,8 +169,9 @@ proc buffer_level {loads level} {
     set buffers {}
     for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_fanout} {
         set group [lrange $loads $first [expr {$first + $scan_enable_fanout - 1}]]
+        # A buffer and its net never share a name, which netlist readers refuse.
         set name "scan_en_l${level}_[llength $buffers]"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         if {$level == 0} {

@@ -1,0 +1,74 @@
+TOP := arbutus_dsc
+SDC := constraints/$(TOP).sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# SOURCES
+# design.json lists the RTL for sign-off. Synthesis takes the same list less the
+# simulation models of kit cells and macros, which come from Liberty instead.
+ifneq ($(wildcard design.json),)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+DESIGN_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
+endif
+RTL_FILES := $(filter-out rtl/models/%,$(DESIGN_FILES))
+
+# BUILD AREAS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR := build/flow
+PLACED_DEF := $(FLOW_DIR)/placed.def
+PLACED_NETLIST := $(FLOW_DIR)/placed.v
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs' contents, which is rewritten only
+# when a content or the key changes, so touching a file rebuilds nothing.
+# Use in a recipe of a stamp that depends on FORCE: $(call content_stamp,FILES,KEY)
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth synth-timing eqcheck early early-synth ci-function check-vectors unit FORCE
+all: synth
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP).sdc
+
+$(SYNTH_DIR)/$(TOP).sdc: $(SYNTH_DIR)/inputs.sha
+	cp $(SDC) $@
+
+# Slow-corner timing of the synthesized netlist, 20 worst endpoints a group
+synth-timing: $(SYNTH_NETLIST)
+	SIGNOFF_MODE=func sta -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing_func.log 2>&1
+	SIGNOFF_MODE=shift sta -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing_shift.log 2>&1
+	@grep -A 24 "group clk$$" $(SYNTH_DIR)/timing_func.rpt | head -n 26
+
+# SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_NETLIST) --out build/signoff-early-synth
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 10 --only lock,design,bench,mutants --out build/signoff-function
+
+# VECTORS
+# The committed vectors must be what the model writes now.
+check-vectors:
+	rm -rf build/vectors
+	python3 model/make_cases.py --out build/vectors > build/vectors.log
+	for case in build/vectors/*/; do diff -r tests/cases/$$(basename $$case) $$case > /dev/null || { echo "tests/cases/$$(basename $$case) differs from the model"; exit 1; }; done
+	@echo "vectors match the model"
+
+# UNIT BENCHES
+unit:
+	tests/unit/run.sh build/unit/infrastructure
+	OUT=build/unit/decoder tests/unit/run_slice_decoder.sh
+	OUT=build/unit/correction tests/unit/run_correction.sh
+
+FORCE:
+
+include tools/tools.mk
+-include tools/pnr.mk

@@ -1,0 +1,71 @@
+include = "signoff/arbutus_dsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/arbutus_dsc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/arbutus_dsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arbutus_dsc.sdc"]
+
+# MACROS
+# The kit's behavioural models OR a write into the old word, so the project's
+# own models, which overwrite it, stand in for them.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.reset_n_sync"]
+reason = "the core reset asserts at once and is released on clk by its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta", "u_ring_reset.reset_n_sync"]
+reason = "the ring reset asserts at once and is released on ring_clk by its reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request"]
+reason = "commit request from the ring segment, taken into clk by sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "acknowledge of an applied or refused image, taken back into ring_clk by sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_error", "u_config.cfg_valid", "u_config.stream_error_seen", "u_ingress.frame_active"]
+reason = "status levels of the core, each synchronized into ring_clk on its own for register 150"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.update_image", "u_config.update_ok"]
+reason = "the update register changes only on an accepted commit and holds while the request is up, and the core loads it only behind the synchronized request"
