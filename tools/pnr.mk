@@ -1,0 +1,92 @@
+# PLACE AND ROUTE (laypnr, 8 threads; pictures and the floorplan check in OpenROAD)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PNR_THREADS := 8
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) \
+    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(SDC) SDC_MODE=flow
+FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/laypnr_stage.tcl tools/pnr.mk $(SDC)
+FLOW_KEY = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(PNR_THREADS)
+
+# Stops at anything dropped or guessed, a constraint that matches nothing among
+# them. A failed stage leaves none of its outputs behind.
+# Use in a stage's recipe: $(call run_stage,STAGE,OUTPUTS)
+define run_stage
+@mkdir -p $(FLOW_DIR)
+$(PNR_ENV) FLOW_STAGE=$(1) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_stage.tcl \
+    > $(FLOW_DIR)/$(1).log 2>&1 || { rm -f $(2); tail -n 40 $(FLOW_DIR)/$(1).log; exit 1; }
+@grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
+endef
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-fails
+
+# STAGES
+# Each stage stamps the content of its scripts and of the stamp before it, so a
+# stage is redone only when something it reads has changed.
+$(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
+	$(call run_stage,floorplan,$@)
+
+$(FLOW_DIR)/2_scan_swap.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/1_floorplan.sha $(FLOW_COMMON) flow/scan_swap.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/2_scan_swap.sha
+	$(call run_stage,scan_swap,$@)
+
+$(FLOW_DIR)/3_first_place.sha: $(FLOW_DIR)/2_scan_swap.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/2_scan_swap.sha $(FLOW_COMMON) flow/first_place.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/3_first_place.odb: $(FLOW_DIR)/3_first_place.sha
+	$(call run_stage,first_place,$@)
+
+$(FLOW_DIR)/4_scan_stitch.sha: $(FLOW_DIR)/3_first_place.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/3_first_place.sha $(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/4_scan_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/4_scan_stitch.sha
+	$(call run_stage,scan_stitch,$(FLOW_DIR)/4_scan_stitch.odb $(FLOW_DIR)/scan_chains.txt)
+
+$(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan_stitch.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/4_scan_stitch.sha $(FLOW_COMMON) flow/place.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/5_place.sha
+	$(call run_stage,place,$(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/5_place.odb
+
+# PICTURE
+$(FLOW_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
+	$(PNR_ENV) PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	@grep -A 12 "GRT-0096" $(FLOW_DIR)/picture.log | tail -n 11
+	@echo "pictures: $(FLOW_DIR)/placed.png, placed_supply.png, placed_congestion.png"
+
+picture: $(FLOW_DIR)/placed.png
+
+# FLOORPLAN CHECK
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan.rpt \
+    CHECK_SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt
+BAD_DIR = $(FLOW_DIR)/bad_floorplan
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    sed -n '/^die /,$$p' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# The bad case must fail, and with every fault that was put into it.
+check-floorplan-fails: $(PLACED_DEF)
+	@mkdir -p $(BAD_DIR)
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) BAD_DEF=$(BAD_DIR)/placed.def \
+	    openroad -no_init -threads $(PNR_THREADS) -exit tests/cases/floorplan_bad.tcl > $(BAD_DIR)/edit.log 2>&1 \
+	    || { tail -n 20 $(BAD_DIR)/edit.log; exit 1; }
+	@if $(CHECK_ENV) CHECK_DEF=$(BAD_DIR)/placed.def openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(BAD_DIR)/check.log 2>&1; then echo "check_floorplan passed the bad floorplan"; exit 1; fi
+	@sed -n '/check_floorplan: FAIL/,$$p' $(BAD_DIR)/check.log
+	@while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(BAD_DIR)/check.log || { echo "check_floorplan missed: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_bad.expect
+	@echo "check_floorplan refused the bad floorplan as expected"

@@ -1,0 +1,45 @@
+# SLOW CORNER LIBERTY
+# LVT first, as the first file sets the units; the SRAMs' typical views last.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,LVT SLVT RVT,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x256,$(ASAP7_LIB_DIR)/$(macro).lib)
+
+GATESYN_VERSION := $(shell gatesyn --version 2>/dev/null)
+EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
+
+# SYNTHESIS (gatesyn, 4 threads)
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC) tools/synth.tcl,$(GATESYN_VERSION) $(FLOW_HOME))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json or rtl/files.f"; exit 1; }
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042|OUT-0|ERROR" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+# EQUIVALENCE (eqcheck)
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs in in/.
+EQ_DIR = $(shell mkdir -p build && readlink -f build)/eqcheck
+EQ_NETLIST ?= $(PLACED_NETLIST)
+EQ_BUDGET_S ?= 3600
+
+$(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(EQ_NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl tools/tools.mk,$(GATESYN_VERSION) $(EQCHECK_VERSION))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(EQ_NETLIST) in/stages $(EQ_BUDGET_S) $(SS_LIBS)
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict|ERROR|error" run.log | tail -n 5; exit $$status
+	touch $@
+
+eqcheck: $(EQ_DIR)/passed
