@@ -43,6 +43,7 @@ module stream_ingress_tb;
     .rb_empty       (rb_empty),
     .rb_starve      (rb_starve),
     .dec_frame_done (dec_frame_done),
+    .dec_stall_req  (dec_stall_req),
     .out_frame_done (out_frame_done),
     .wb_idle        (wb_idle),
     .cfg_valid      (cfg_valid),
@@ -136,6 +137,7 @@ module stream_ingress_tb;
   int   frames_done = 0;
   int   starved_pulses [2];
   logic [1:0] wants;
+  logic [1:0] dec_stall_req = 2'b00;
   logic       advance;
   int   output_delay = 0;
   logic decoding = 1'b0;
@@ -159,6 +161,7 @@ module stream_ingress_tb;
     advance = !rst && $urandom_range(99) < go_percent
               && !(wants[0] && !rb_word_valid[0]) && !(wants[1] && !rb_word_valid[1]);
     rb_word_pop = advance ? wants : 2'b00;
+    dec_stall_req = wants & ~rb_word_valid;
   end
 
   always @(posedge clk) begin
