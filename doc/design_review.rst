@@ -46,7 +46,8 @@ Results
      - Every SRAM read is issued and captured outside the stall. Fill writes
        are never held and have priority. The SRAM wrappers name the project's
        own overwrite models.
-     - ``stall_phases``, also on the netlist
+     - ``stall_phase``, and on the netlist by the gate-level runs of
+       sign-off (not run yet)
    * - 3
      - After a core reset alone, up to 1,024 prefetch reads left in the fabric
        while ``fs_rd_rsp_ready`` was low arrive as the new frame's data. A
@@ -66,7 +67,7 @@ Results
        path, and a request and acknowledge handshake carries it into ``clk``.
        Each reset clears its own side. A commit while one is pending is
        refused and flagged in status.
-     - ``ring_reset``, ``commit_shift``, ``commit_pending``, and the crossing
+     - ``ring_reset``, ``commit_shift``, ``commit_refused``, and the crossing
        check in sign-off
    * - 5
      - When ``strm_sof`` of the next frame is taken, up to a line of the
@@ -124,7 +125,9 @@ Results
        ``stream_error`` when the other is full or the next frame's first word
        waits. Words after the last decoded group are dropped up to the next
        ``strm_sof``.
-     - ``escape``
+     - ``escape`` (a frame with an escape, then a frame cut short by the
+       link whose starved lanes set ``stream_error`` on their own, then a
+       clean frame that must be bit-exact)
    * - 12
      - A core reset alone loses the configuration, and a restart that counts
        words from a mid-frame word swaps the slices.
@@ -158,8 +161,13 @@ Results
        request.
      - high
      - The update register has no reset and changes only on an accepted
-       commit.
-     - ``ring_reset``
+       commit. The ring segment's own reset also passes through two plain
+       flops on ``ring_clk``, so the request stays up for at least one ring
+       cycle after ``ring_rst_n`` falls.
+     - ``ring_reset_commit`` (a ring reset while the core takes the pending
+       image at the frame boundary; the frames after it must be bit-exact
+       with the new image). The two-cycle window itself is not forced by any
+       run.
 
 High marks a case that stops the block or corrupts its output in normal use.
 Medium marks a failure at a boundary or in sizing that the testbench or the

@@ -69,3 +69,10 @@ reason = "status levels of the core, each synchronized into ring_clk on its own 
 scheme = "qualified"
 from = ["u_config.update_image", "u_config.update_ok"]
 reason = "the update register changes only on an accepted commit and holds while the request is up, and the core loads it only behind the synchronized request"
+
+# FAULTS
+# Handshake outputs must not move between clock edges when rst_n falls
+# mid-cycle; the core-reset run checks this at the ports.
+[[fault]]
+patch = "tests/faults/reset_gates_ready_between_edges.patch"
+fails = "bench"
