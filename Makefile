@@ -52,7 +52,7 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_NETLIST) --out build/signoff-early-synth
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 10 --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) -j 10 --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # VECTORS
 # The committed vectors must be what the model writes now.

@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run that decided something has a record here, with its layout picture
+under ``images/``. Slack is at SS (0.63 V, 100 C) for setup and FF for hold,
+with 5% OCV and the specification's uncertainty, in ps. Before the clock tree
+the clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `r01 <r01_first_placement.rst>`_
+     - 1b131ad
+     - global placement
+     - -44
+     - -363
+     - not run
+     - 0
+     - not run
+     - die 52,663, cells 26,434
