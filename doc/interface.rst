@@ -313,11 +313,13 @@ and odd words for slice 1, with ``strm_sof`` high on word 0 only. The format is
 given in the specification, section Stream format. Inside a frame, the block
 takes words as its rate buffers have room.
 
-A word with ``strm_sof`` high is held (``strm_ready`` low) until the previous
-frame has drained, which means that its last word has left the pixel port and
-every frame-store write of it has been accepted. The word also waits while ``config_valid`` is
-low, which is the case after a core reset and for as long as every image
-committed since has been refused. Before the word is taken, a pending image
+A word with ``strm_sof`` high is held until the previous frame has drained,
+which means that its last word has left the pixel port and every frame-store
+write of it has been accepted. The ingress's two-word input buffer takes that
+word and the one after it, and ``strm_ready`` stays low from the third word of
+the new frame until the drain ends. The word also waits while
+``config_valid`` is low, which is the case after a core reset and for as long
+as every image committed since has been refused. Before the word is taken, a pending image
 is applied and the frame-store bases swap, so every frame runs with one
 configuration.
 
