@@ -39,8 +39,10 @@ module pixel_output (
       out_valid <= in_valid;
     end
     pix_data <= {in_rgb1, in_rgb0};
-    pix_sof <= in_sof;
-    pix_eol <= in_eol;
+    // The sidebands upstream keep no reset, so they are qualified here to
+    // leave the port's control outputs known from reset on.
+    pix_sof <= in_sof & in_valid;
+    pix_eol <= in_eol & in_valid;
     out_eof <= in_eof;
   end
 
