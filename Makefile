@@ -18,6 +18,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR := build/flow
 PLACED_DEF := $(FLOW_DIR)/placed.def
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs' contents, which is rewritten only
@@ -72,3 +74,24 @@ FORCE:
 
 include tools/tools.mk
 -include tools/pnr.mk
+
+# SLVT SHARE
+# Counts the cells of a netlist or DEF by threshold flavour. The doctored copy
+# has every RVT cell renamed to SLVT.
+VT_LAYOUT ?= $(PLACED_NETLIST)
+VT_BAD = build/checks/vt_share/doctored$(suffix $(VT_LAYOUT))
+
+.PHONY: vt-share vt-share-fails
+vt-share: $(VT_LAYOUT)
+	@mkdir -p build/checks/vt_share
+	@python3 scripts/vt_share.py $(VT_LAYOUT) > build/checks/vt_share/report.txt; status=$$?; \
+	    cat build/checks/vt_share/report.txt; exit $$status
+
+vt-share-fails: $(VT_LAYOUT)
+	@mkdir -p build/checks/vt_share
+	@if python3 scripts/vt_share.py $(VT_LAYOUT) --limit 5; then echo "vt_share passed at a limit of 5%"; exit 1; fi
+	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(VT_LAYOUT) > $(VT_BAD)
+	@if python3 scripts/vt_share.py $(VT_BAD); then echo "vt_share passed a netlist of SLVT cells"; exit 1; fi
+	@echo "vt_share refused the lowered limit and the doctored netlist as expected"
+
+include tools/checks.mk
