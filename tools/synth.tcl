@@ -41,6 +41,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # otherwise charge each output the depth of its estimated tree.
 set_clock_latency 0 [get_clocks {clk ring_clk}]
 
+# Synthesis aims 60 ps inside the sign-off setup uncertainty, because its wire
+# estimate left the placed demura and overdrive sums up to 50 ps short.
+set_clock_uncertainty -setup 90 [get_clocks clk]
+
 # The pipeline's clock gates are instantiated in the RTL. Hold them whole even
 # where synthesis could prove an enable constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
