@@ -674,38 +674,38 @@ ring and scan on the south. Signals use M1 to M7, the supply mesh M8 and M9.
 
 The first estimate was 7,900 um2 of cells plus 25% for hold buffers, the
 clock tree, taps and repair, with 14,012 um2 of macros, so a core of about
-41,000 um2 and a die near 290 x 145 um. The first synthesis corrected it:
+41,000 um2 and a die near 290 x 145 um. Synthesis corrected it:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
-     - first synthesis
+     - synthesis
    * - cells (logic cells, buffers and ties aside)
      - 50,000
-     - 74,600
+     - 75,000
    * - flip-flops
      - 12,000
      - 16,230
    * - cell area
      - 7,900 um2
-     - 10,740 um2
+     - 10,780 um2
    * - scan flops in place of plain ones
      - in the allowance
      - 1,180 um2
    * - 25% for hold buffers, clock tree, taps and repair
      - 2,000 um2
-     - 2,980 um2
+     - 2,990 um2
    * - macros
      - 14,012 um2
      - 14,012 um2
    * - core at 56%
      - 41,000 um2
-     - 51,620 um2 (322.38 x 160.11 um, 593 rows)
+     - 51,790 um2 (322.92 x 160.38 um, 594 rows)
    * - die
      - 290 x 145 um
-     - 324.54 x 162.27 um
+     - 325.08 x 162.54 um
 
 The planned size is therefore about 75,000 cells with two slices. The
 configuration alone holds about 7,000 flops (the 151-register ring segment,
@@ -713,5 +713,6 @@ the update register and the active registers), and each decoder lane is about
 14,600 cells. The outline is frozen with the RTL.
 
 Cells use LVT where a path needs speed and RVT where it has slack, with SLVT
-only on the tightest paths (8.8% of cells at the first synthesis, against the
-limit of 28%).
+only on the tightest paths (11.8% of cells at synthesis, against the limit of
+28%). Synthesis aims 60 ps inside the setup uncertainty, because its wire
+estimate was up to 50 ps short on the demura and overdrive sums.

@@ -27,3 +27,12 @@ the clocks are ideal.
      - 0
      - not run
      - die 52,663, cells 26,434
+   * - `r02 <r02_synthesis_margin.rst>`_
+     - 53f9aaa
+     - global placement
+     - 0.0
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - die 52,838, cells 26,443
