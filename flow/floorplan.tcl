@@ -88,6 +88,15 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 source $platform/openRoad/make_tracks.tcl
+
+# The SRAM pins lie on M4 at its 48 nm pitch, 60 nm above each macro's origin,
+# and the macro row stands on the core edge, half a pitch off the platform's M4
+# tracks. Those tracks are laid again through the pins, or the router finds no
+# way into any of them. M4 carries no supply straps.
+set m4 [[ord::get_db_tech] findLayer M4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {fmod($m + 0.060, 0.048)}] -y_pitch 0.048
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # MACRO ROW
@@ -130,7 +139,7 @@ foreach label $slots next [lrange $slots 1 end] {
         place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] \
             -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [macro_height $stacked]}]
+        set y [expr {$y + [macro_height $stacked] + $stack_gap}]
     }
     set x [expr {$x + [macro_width $label]}]
     if {$next eq ""} continue

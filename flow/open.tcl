@@ -14,14 +14,27 @@ foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
 
-# TIMING VIEWS AT SS
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
-    }
+# TIMING VIEWS
+# Stages up to placement time at SS alone. Later stages name their corners in
+# timing_corners (corner, then the libraries' process tag) before this file.
+if {[info exists timing_corners]} {
+    define_corners {*}[dict keys $timing_corners]
+    set corner_views $timing_corners
+} else {
+    set corner_views {{} SS}
 }
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+dict for {corner process} $corner_views {
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    # At FF the RVT SIMPLE library has a later release beside the first, so
+    # only the first file a pattern finds is read.
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*]] 0]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+    }
 }
 
 # DESIGN

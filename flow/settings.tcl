@@ -11,6 +11,7 @@ set row_height 0.270
 set site_width 0.054
 set macro_halo 1.0              ;# rows kept this far from every macro edge
 set macro_gap 2.0               ;# between macros that stand back to back
+set stack_gap 0.192             ;# between stacked macros, in whole M4 pitches
 set min_column 16.0             ;# 14 um of rows for taps, plus a halo each side
 
 # Macro row west to east: label, instance pattern, master, side of its pins.

@@ -103,8 +103,8 @@ if {$order ne $expected} {
     fail "macro order west to east is $order, not $expected"
 }
 lassign $stacked_macros upper lower
-if {[[box_of $upper] yMin] != [[box_of $lower] yMax] || [[box_of $upper] xMin] != [[box_of $lower] xMin]} {
-    fail "$upper does not stand on $lower"
+if {[[box_of $upper] yMin] - [[box_of $lower] yMax] != round($stack_gap * $dbu) || [[box_of $upper] xMin] != [[box_of $lower] xMin]} {
+    fail "$upper does not stand $stack_gap um above $lower"
 }
 foreach label $expected {
     set box [box_of $label]

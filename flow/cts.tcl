@@ -1,0 +1,231 @@
+set flow_input $::env(FLOW_DIR)/5_place.odb
+set timing_corners {ss SS ff FF}
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# CLOCK WIRES
+# The platform estimates clock wires at about 51 ohm/um. The tree is routed on
+# M4 to M7, so it is estimated at M5, which has 19.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The SRAMs come off their clock nets now and go onto leaf nets of the register
+# tree afterwards. Left on, the tree builder gives them a branch of their own
+# that arrives well ahead of the registers, and hold repair pays for it.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macro_net {}
+foreach inst $macros {
+    set pin [$inst findITerm clk]
+    dict set macro_net [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+puts "cts: [llength $macros] SRAM clock pins taken off: [lsort -unique [dict values $macro_net]]"
+
+# CORE CLOCK ROOT
+# The clk pin sits on the south edge in the cal column. Its wire climbs the
+# column to one root buffer in the band above the macro row, near the middle of
+# the die, and the tree spreads from there.
+set macro_top 0
+foreach inst $macros {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+}
+set die [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set root_y [expr {$macro_top / double($dbu) + 8.0}]
+set clock_net [[$block findBTerm clk] getNet]
+set root [insert_buffer -net [$clock_net getName] -buffer_cell BUFx24_ASAP7_75t_L \
+    -location [list $root_x $root_y] -buffer_name clk_root -net_name clk_root]
+detailed_placement
+set_dont_touch $root
+set root_inst [$block findInst [get_full_name $root]]
+set root_box [$root_inst getBBox]
+puts [format "cts: clk root %s at (%.2f, %.2f) um, macro row top at %.2f um" [$root_inst getName] \
+    [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}] [expr {$macro_top / double($dbu)}]]
+
+# CLOCK TREES
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {![info exists tree_options]} {
+    set tree_options {}
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$tree_options
+report_cts -out_file $flow_dir/cts_tree.rpt
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM joins the tree beside the leaf net nearest its clock pin, among
+# those that hang under the net it came from through tree buffers alone. It
+# gets a buffer of its own, like the leaf's driver and on the same parent net,
+# because its pin would slow the leaf's registers by some 35 ps. Nets into
+# clock gates are left out, because the tree drives them early by the gate's
+# delay.
+proc leaf_nets {net} {
+    set leaves {}
+    set open [list $net]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^BUF} [$master getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+                if {$next ne "NULL"} { lappend open $next }
+            } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+foreach inst $macros {
+    set pin [$inst findITerm clk]
+    set origin [$block findNet [dict get $macro_net [$inst getName]]]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set best ""
+    foreach leaf [leaf_nets $origin] {
+        set driver [driver_of $leaf]
+        if {$driver eq "" || $leaf eq $origin} continue
+        lassign [$driver getAvgXY] ok x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        lappend failures "no register leaf under [$origin getName] for [$inst getName]"
+        $pin connect $origin
+        continue
+    }
+    set leaf_buffer [$best getInst]
+    $pin connect [[$leaf_buffer findITerm A] getNet]
+    insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell [[$leaf_buffer getMaster] getName] \
+        -buffer_name sram_clk -net_name sram_clk
+    puts [format "cts: %-36s beside %-28s %.1f um from its pin" [$inst getName] [[$best getNet] getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets count from the mean register arrival once the tree stands, so
+# the SDC is read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The flow's mode leaves scan_en free so that hold is repaired on the scan
+# paths. Its setup at the functional period is not a real check (shift runs at
+# 10 ns), so it is cut here and left out of repair.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_wns
+report_tns
+report_worst_slack -min
+
+# SETUP AT SS, HOLD AT FF
+# The SRAMs want 50 ps of hold, which their views already state. The margin
+# covers the step from estimated wires to extracted ones.
+set hold_margin 10
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORT
+# Insertion delay is the late arrival of the rising edge at each sink, registers
+# and SRAMs alike, and skew is the spread of those arrivals. Clock gates are
+# no sinks and are left out.
+proc sink_arrivals {clock corner pins} {
+    set found {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp "\\($clock \[\\^v\]\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            dict set found [get_full_name $pin] $late
+        }
+    }
+    return $found
+}
+
+proc spread {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    list $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]
+}
+
+set sram_pins [get_pins [lmap inst $macros {string cat [$inst getName] /clk}]]
+set lines [list [format "%-9s %-6s %6s %6s %7s %7s %7s %7s %9s %9s" \
+    clock corner flops srams "min" "mean" "max" "skew" "flop skew" "srams"]]
+foreach clock {clk ring_clk} {
+    set pins [concat [all_registers -clock $clock -edge_triggered -clock_pins] $sram_pins]
+    foreach corner [dict keys $timing_corners] {
+        set arrivals [sink_arrivals $clock $corner $pins]
+        set srams [dict filter $arrivals key *u_macro/clk]
+        set flops [dict filter $arrivals script {pin time} {expr {![dict exists $srams $pin]}}]
+        if {![dict size $flops]} {
+            lappend failures "clock $clock has no timed register at $corner"
+            continue
+        }
+        lassign [spread [dict values $arrivals]] low mean high skew
+        set sram_range -
+        if {[dict size $srams]} {
+            lassign [spread [dict values $srams]] sram_low - sram_high
+            set sram_range [format "%.1f-%.1f" $sram_low $sram_high]
+        }
+        lappend lines [format "%-9s %-6s %6d %6d %7.1f %7.1f %7.1f %7.1f %9.1f %9s" $clock $corner \
+            [dict size $flops] [dict size $srams] $low $mean $high $skew [lindex [spread [dict values $flops]] 3] $sram_range]
+    }
+}
+set clock_report [open $flow_dir/cts_clocks.rpt w]
+puts $clock_report "# late rising-edge arrival at the sinks, ps"
+puts $clock_report [join $lines \n]
+close $clock_report
+puts [join $lines \n]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# UNCONSTRAINED ENDPOINTS
+# Behind the tree the timer counts an input port that drives nothing as an
+# endpoint of its own. Such ports are passed, and any other endpoint fails.
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+foreach {line name} [regexp -all -inline -line {^\s+(\S+)$} $text] {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [llength [[$port getNet] getITerms]]} {
+        lappend failures "unconstrained endpoint $name"
+    }
+}
+
+# TIMING
+report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 > $flow_dir/cts_timing.rpt
+report_checks -path_delay min -scenes ff -sort_by_slack -group_path_count 20 -digits 1 >> $flow_dir/cts_timing.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+if {[llength $failures]} {
+    error "cts: [llength $failures] checks failed:\n  [join $failures "\n  "]"
+}
+
+# OUTPUTS
+write_db $flow_dir/6_cts.odb
+write_def $flow_dir/cts.def
