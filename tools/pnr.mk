@@ -1,6 +1,7 @@
 # PLACE AND ROUTE (laypnr, 8 threads; pictures and the floorplan check in OpenROAD)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PNR_THREADS := 8
+PNR_CPUS ?= 0-7
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 
@@ -14,12 +15,12 @@ FLOW_KEY = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(PNR_THREADS)
 # Use in a stage's recipe: $(call run_stage,STAGE,OUTPUTS)
 define run_stage
 @mkdir -p $(FLOW_DIR)
-$(PNR_ENV) FLOW_STAGE=$(1) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_stage.tcl \
+$(PNR_ENV) FLOW_STAGE=$(1) taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_stage.tcl \
     > $(FLOW_DIR)/$(1).log 2>&1 || { rm -f $(2); tail -n 40 $(FLOW_DIR)/$(1).log; exit 1; }
-@grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
+@grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^cts:\|^route:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route gds picture check-floorplan check-floorplan-fails
 
 # STAGES
 # Each stage stamps the content of its scripts and of the stamp before it, so a
@@ -54,8 +55,41 @@ $(FLOW_DIR)/5_place.sha: $(FLOW_DIR)/4_scan_stitch.odb FORCE
 $(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/5_place.sha
 	$(call run_stage,place,$(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST))
 
+$(FLOW_DIR)/6_cts.sha: $(FLOW_DIR)/5_place.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/5_place.sha $(FLOW_COMMON) flow/cts.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/6_cts.sha
+	$(call run_stage,cts,$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def)
+	@cat $(FLOW_DIR)/cts_clocks.rpt
+
+$(FLOW_DIR)/7_grt.sha: $(FLOW_DIR)/6_cts.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/6_cts.sha $(FLOW_COMMON) flow/route.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/7_grt.sha
+	$(call run_stage,grt,$@)
+
+$(FLOW_DIR)/8_drt.sha: $(FLOW_DIR)/7_grt.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/7_grt.sha $(FLOW_COMMON) flow/route.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/8_drt.odb $(FINAL_DEF) &: $(FLOW_DIR)/8_drt.sha
+	$(call run_stage,drt,$(FLOW_DIR)/8_drt.odb $(FINAL_DEF))
+
+# GDS
+# KLayout merges the cells' layouts into the routed DEF, with the platform's
+# layer map and views read in place.
+$(FLOW_DIR)/final_gds.sha: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) flow/gds.py,$(PLATFORM_DIR) $(shell klayout -v))
+
+$(FINAL_GDS): $(FLOW_DIR)/final_gds.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(PNR_CPUS) klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -r flow/gds.py \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/gds.log
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/8_drt.odb
+gds: $(FINAL_GDS)
 
 # PICTURE
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
