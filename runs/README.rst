@@ -36,3 +36,12 @@ the clocks are ideal.
      - 0
      - not run
      - die 52,838, cells 26,443
+   * - `r03 <r03_first_route.rst>`_
+     - fbfc119
+     - detailed route, fill, GDS
+     - 0.0 (flow's timing)
+     - 0.0
+     - +4.8 (FF)
+     - 0
+     - 0 (router); decks not run
+     - die 52,838, cells 27,240
