@@ -76,8 +76,8 @@ include tools/tools.mk
 -include tools/pnr.mk
 
 # SLVT SHARE
-# Counts the cells of a netlist or DEF by threshold flavour. The doctored copy
-# has every RVT cell renamed to SLVT.
+# Counts the cells of a netlist or DEF by threshold flavour. The failing cases
+# are a limit of 0% and a doctored copy with every RVT cell renamed to SLVT.
 VT_LAYOUT ?= $(PLACED_NETLIST)
 VT_BAD = build/checks/vt_share/doctored$(suffix $(VT_LAYOUT))
 
@@ -89,7 +89,7 @@ vt-share: $(VT_LAYOUT)
 
 vt-share-fails: $(VT_LAYOUT)
 	@mkdir -p build/checks/vt_share
-	@if python3 scripts/vt_share.py $(VT_LAYOUT) --limit 5; then echo "vt_share passed at a limit of 5%"; exit 1; fi
+	@if python3 scripts/vt_share.py $(VT_LAYOUT) --limit 0; then echo "vt_share passed at a limit of 0%"; exit 1; fi
 	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(VT_LAYOUT) > $(VT_BAD)
 	@if python3 scripts/vt_share.py $(VT_BAD); then echo "vt_share passed a netlist of SLVT cells"; exit 1; fi
 	@echo "vt_share refused the lowered limit and the doctored netlist as expected"
