@@ -30,6 +30,22 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# PORT BITS OUTSIDE THE FORMATS
+[[allow]]
+what = "constant_output"
+names = ["fs_wr_data[60]", "fs_wr_data[61]", "fs_wr_data[62]", "fs_wr_data[63]"]
+reason = "a frame-store word holds two 30-bit pixels, and its top four bits are written as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["fs_rd_rsp_data[60]", "fs_rd_rsp_data[61]", "fs_rd_rsp_data[62]", "fs_rd_rsp_data[63]"]
+reason = "the top four bits of a frame-store word carry no pixel and are ignored on read"
+
+[[allow]]
+what = "unread_input"
+names = ["cal_rsp_data[126]", "cal_rsp_data[127]"]
+reason = "a calibration beat carries at most three 42-bit deltas (bits 125:0), so its top two bits are never read"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
