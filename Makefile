@@ -20,6 +20,8 @@ PLACED_DEF := $(FLOW_DIR)/placed.def
 PLACED_NETLIST := $(FLOW_DIR)/placed.v
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_SPEF := $(FLOW_DIR)/final.spef
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs' contents, which is rewritten only
@@ -31,7 +33,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-timing eqcheck early early-synth ci-function check-vectors unit FORCE
+.PHONY: all synth synth-timing equivalence early early-synth signoff ci-function check-vectors unit FORCE
 all: synth
 
 # SYNTHESIS
@@ -52,6 +54,19 @@ early: $(PLACED_DEF)
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_NETLIST) --out build/signoff-early-synth
+
+# Whole sign-off of the routed block, then the project's own checks on the
+# final netlist and database. Every step runs, and any failure fails the target.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_RECORD ?=
+FINAL_STEPS := scan-sim SCAN_NETLIST=$(FINAL_NETLIST)|vt-share VT_LAYOUT=$(FINAL_NETLIST)|four-state|net-report|clock-report
+
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	IFS='|'; for step in $(FINAL_STEPS); do \
+	    IFS=' '; $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; exit $$status
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 10 --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -74,6 +89,7 @@ FORCE:
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/reports.mk
 
 # SLVT SHARE
 # Counts the cells of a netlist or DEF by threshold flavour. The failing cases

@@ -33,7 +33,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.2 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid sram -layer M8 -width 1.0 -spacing 1.0 -pitch 8.64 -offset 2.0
+# The M8 straps are 0.6 um wide because the stacks from M5 take the strap's
+# width on M6, whose shapes may be at most 0.64 um across (M6.W.2).
+add_pdn_stripe -grid sram -layer M8 -width 0.6 -spacing 1.0 -pitch 8.64 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

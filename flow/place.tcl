@@ -15,6 +15,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# PORT BUFFERS
+# Every port meets a buffer of its own, so the integrator's load and driver
+# never reach the logic.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

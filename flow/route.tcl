@@ -87,18 +87,16 @@ foreach net $supply_nets {
 }
 
 # OUTPUTS
-# The database and DEF are written before extraction, which drops the router's
-# patches.
+# The database is written before extraction, which drops the router's patches.
 write_db $flow_dir/8_drt.odb
-write_def $flow_dir/final.def
 
 # TIMING ON EXTRACTED WIRES
 # The kit has one set of extraction rules, read into both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final.spef
+write_spef $flow_dir/drt.spef
 foreach corner [dict keys $timing_corners] {
-    read_spef -corner $corner $flow_dir/final.spef
+    read_spef -corner $corner $flow_dir/drt.spef
 }
 report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 > $flow_dir/drt_timing.rpt
 report_checks -path_delay min -scenes ff -sort_by_slack -group_path_count 20 -digits 1 >> $flow_dir/drt_timing.rpt

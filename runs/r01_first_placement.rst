@@ -3,8 +3,8 @@ r01: first synthesis and placement
 
 The whole RTL was synthesized and placed on the designed floorplan at the real
 943 ps clock. The run is the CI flow on a clean checkout of commit 1b131ad
-(``make place check-floorplan eqcheck early``), with 8 threads for layout and
-4 for synthesis.
+(``make place check-floorplan early`` and the equivalence check), with 8
+threads for layout and 4 for synthesis.
 
 .. image:: images/r01_placed.png
 
@@ -75,8 +75,8 @@ column where the clock, reset and calibration nets meet.
 Equivalence and early sign-off
 ------------------------------
 
-``make eqcheck`` proved the placed netlist, scan chains included, equal to the
-RTL with ``scan_en`` held at 0 (registers free, control rule off, 5,544 tap
+The equivalence check proved the placed netlist, scan chains included, equal
+to the RTL with ``scan_en`` held at 0 (registers free, control rule off, 5,544 tap
 instances dropped from the candidate). ``signoff run --early`` on the placed
 DEF passed lock, sdc, constrained, exceptions and the tap rule in both modes.
 
