@@ -14,6 +14,7 @@ CELL_MODEL_FILES := $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v))
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 SCAN_SEED ?= 1
+SCAN_NETLIST ?= $(PLACED_NETLIST)
 
 # Use in a recipe: $(call run_scan_sim,NETLIST,DIR), which leaves DIR/sim.log
 define run_scan_sim
@@ -24,9 +25,9 @@ mkdir -p $(2) && python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist
     && grep -q "^scan_shift: PASS" $(2)/sim.log
 endef
 
-scan-sim: $(PLACED_NETLIST) $(SCAN_CHAINS)
-	@$(call run_scan_sim,$(PLACED_NETLIST),$(SCAN_DIR)); status=$$?; \
-	    grep -h "^scan_shift:\|^ERROR\|error:" $(SCAN_DIR)/sim.log | head -n 40; exit $$status
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@$(call run_scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))); status=$$?; \
+	    grep -h "^scan_shift:\|^ERROR\|error:" $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))/sim.log | head -n 40; exit $$status
 
 # One netlist has chain 7 cut after flop 400, the other has flops 1200 and
 # 1201 of chain 14 exchanged. Each must fail, naming its chain.

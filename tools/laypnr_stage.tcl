@@ -9,7 +9,7 @@ switch $::env(FLOW_STAGE) {
     cts - grt {
         check_run {placement power_grid clocked}
     }
-    drt {
+    drt - eco {
         check_run {placement power_grid clocked routed route_violations}
     }
 }

@@ -17,10 +17,10 @@ define run_stage
 @mkdir -p $(FLOW_DIR)
 $(PNR_ENV) FLOW_STAGE=$(1) taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_stage.tcl \
     > $(FLOW_DIR)/$(1).log 2>&1 || { rm -f $(2); tail -n 40 $(FLOW_DIR)/$(1).log; exit 1; }
-@grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^cts:\|^route:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
+@grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^cts:\|^route:\|^eco:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan place cts route gds picture check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route eco gds picture picture-final check-floorplan check-floorplan-fails
 
 # STAGES
 # Each stage stamps the content of its scripts and of the stamp before it, so a
@@ -71,8 +71,14 @@ $(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/7_grt.sha
 $(FLOW_DIR)/8_drt.sha: $(FLOW_DIR)/7_grt.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/7_grt.sha $(FLOW_COMMON) flow/route.tcl,$(FLOW_KEY))
 
-$(FLOW_DIR)/8_drt.odb $(FINAL_DEF) &: $(FLOW_DIR)/8_drt.sha
-	$(call run_stage,drt,$(FLOW_DIR)/8_drt.odb $(FINAL_DEF))
+$(FLOW_DIR)/8_drt.odb: $(FLOW_DIR)/8_drt.sha
+	$(call run_stage,drt,$@)
+
+$(FLOW_DIR)/9_eco.sha: $(FLOW_DIR)/8_drt.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/8_drt.sha $(FLOW_COMMON) flow/eco.tcl,$(FLOW_KEY))
+
+$(FLOW_DIR)/9_eco.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FLOW_DIR)/9_eco.sha
+	$(call run_stage,eco,$(FLOW_DIR)/9_eco.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF))
 
 # GDS
 # KLayout merges the cells' layouts into the routed DEF, with the platform's
@@ -89,6 +95,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/8_drt.odb
+eco: $(FLOW_DIR)/9_eco.odb
 gds: $(FINAL_GDS)
 
 # PICTURE
@@ -99,7 +106,14 @@ $(FLOW_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
 	@grep -A 12 "GRT-0096" $(FLOW_DIR)/picture.log | tail -n 11
 	@echo "pictures: $(FLOW_DIR)/placed.png, placed_supply.png, placed_congestion.png"
 
+$(FLOW_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl flow/settings.tcl
+	$(PNR_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture_final.log; exit 1; }
+	@echo "pictures: $(FLOW_DIR)/final.png, final_supply.png, final_congestion.png"
+
 picture: $(FLOW_DIR)/placed.png
+picture-final: $(FLOW_DIR)/final.png
 
 # FLOORPLAN CHECK
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan.rpt \

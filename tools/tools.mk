@@ -42,4 +42,4 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict|ERROR|error" run.log | tail -n 5; exit $$status
 	touch $@
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
