@@ -716,3 +716,39 @@ Cells use LVT where a path needs speed and RVT where it has slack, with SLVT
 only on the tightest paths (11.8% of cells at synthesis, against the limit of
 28%). Synthesis aims 60 ps inside the setup uncertainty, because its wire
 estimate was up to 50 ps short on the demura and overdrive sums.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``clk`` root buffer stands in the band above the macro row near the
+middle of the die, and the tree spreads from there. The SRAM clock pins are
+taken off the net while the tree is built and then join the register tree
+beside the nearest leaf buffer, each with a buffer of its own, so an SRAM is
+clocked with its port registers and not ahead of them. ``ring_clk`` has a
+tree of its own.
+
+The routed tree is held to these bounds at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``clk`` skew over every sink, SRAMs included
+     - 50 ps
+     - twice the tree builder's bound of 25 ps, with room for the extracted
+       wires
+   * - ``clk`` insertion delay
+     - 400 ps
+     - the 5% derates each way cost up to a tenth of the insertion on paths
+       whose clocks share no branch
+   * - SRAM clock pin against the mean register arrival
+     - 40 ps
+     - an SRAM clocked early needs more hold buffers on its 50 ps inputs
+   * - ``ring_clk`` skew
+     - 100 ps
+     - the ring runs at 10 ns, so its skew matters for hold alone
+
+Routed, the tree gives 28.4 ps of ``clk`` skew and 298 ps of insertion at SS
+(run r05).

@@ -45,3 +45,28 @@ the clocks are ideal.
      - 0
      - 0 (router); decks not run
      - die 52,838, cells 27,240
+   * - `r04 <r04_first_signoff.rst>`_
+     - a2c71c4
+     - whole sign-off of r03's layout
+     - 0.0 (worst setup slack +21.9)
+     - 0.0
+     - +4.5 (FF)
+     - 0
+     - 97 (M6.W.2)
+     - die 52,839, cells 27,240
+   * - `r05 <r05_signoff.rst>`_
+     - c874e7a
+     - port buffers, ECO stage, GDS, whole sign-off
+     - 0.0 (worst setup slack +19.7)
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - die 52,839, cells 27,296
+
+From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
+the sample of windows that the sign-off command draws (113 of 561). The area
+column gives the die and the flow's design area (cells, taps and macros).
+``runs/signoff.csv`` holds the main figures of the last whole run, as
+``signoff run --record`` writes them. Later whole runs are held within 2%
+of it.
