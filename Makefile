@@ -59,7 +59,7 @@ early-synth: $(SYNTH_NETLIST)
 # final netlist and database. Every step runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
-FINAL_STEPS := scan-sim SCAN_NETLIST=$(FINAL_NETLIST)|vt-share VT_LAYOUT=$(FINAL_NETLIST)|four-state|net-report|clock-report
+FINAL_STEPS := scan-sim SCAN_NETLIST=$(FINAL_NETLIST)|vt-share VT_LAYOUT=$(FINAL_NETLIST)|four-state|net-report|clock-report|views-check
 
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
@@ -90,6 +90,7 @@ FORCE:
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/reports.mk
+-include tools/views.mk
 
 # SLVT SHARE
 # Counts the cells of a netlist or DEF by threshold flavour. The failing cases
