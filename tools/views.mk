@@ -1,0 +1,100 @@
+# HAND-OFF VIEWS (laypnr, 4 threads on CPUs 8 to 11)
+# Each corner's timing model is written in a session of its own, because with
+# both corners loaded the FF model takes the SS clock-to-output and hides hold
+# misses at the top. The SDC of each mode gets a session too, since the model's
+# sessions read the constraints without the inputs' driving cell. Sessions run
+# one after another to spare memory.
+VIEWS_DIR := build/views
+VIEWS_THREADS := 4
+VIEWS_CPUS := 8-11
+VIEWS_DB ?= $(FLOW_DIR)/9_eco.odb
+VIEWS_SPEF ?= $(FINAL_SPEF)
+VIEWS_CORNERS := ss ff
+VIEWS_MODES := func shift
+
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds
+VIEWS_INPUTS := $(VIEWS_DB) $(VIEWS_SPEF) $(SDC) flow/views.tcl flow/open.tcl flow/settings.tcl tools/laypnr_report.tcl
+
+VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(SDC) \
+    VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) REPORT_SCRIPT=flow/views.tcl
+
+# A session runs under the report wrapper, which names none of the router's
+# end-of-run checks. LPN-0006 is let through, because the exceptions that the
+# timing model leaves out are those between clk and ring_clk, and no port arc
+# crosses the two clocks. A failed session leaves none of its outputs behind.
+# Use in a recipe: $(call run_views,SESSION,CORNER,MODE,OUTPUTS,FILES)
+define run_views
+@mkdir -p $(VIEWS_DIR)
+@start=$$(date +%s); \
+$(VIEWS_ENV) VIEWS_CORNER=$(2) SDC_MODE=$(3) VIEWS_OUTPUTS="$(4)" taskset -c $(VIEWS_CPUS) \
+    laypnr -threads $(VIEWS_THREADS) --no-guess --allow LPN-0006 -exit tools/laypnr_report.tcl \
+    > $(VIEWS_DIR)/$(1).log 2>&1 || { rm -f $(5); tail -n 20 $(VIEWS_DIR)/$(1).log; exit 1; }; \
+grep "^views:" $(VIEWS_DIR)/$(1).log; \
+echo "views: session $(1) ($(2), $(3)) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: views views-check views-check-fails
+.NOTPARALLEL: views views-check views-check-fails
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# SESSIONS
+# The sessions follow a stamp of their inputs' contents, as the stages do.
+$(VIEWS_DIR)/inputs.sha: $(VIEWS_DB) $(VIEWS_SPEF) FORCE
+	$(call content_stamp,$(VIEWS_INPUTS) tools/views.mk,$(LAYPNR_VERSION) $(VIEWS_THREADS))
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/$(TOP)_ss.lib &: $(VIEWS_DIR)/inputs.sha
+	$(call run_views,ss,ss,func,lef pins lib,$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/$(TOP)_ss.lib)
+
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/inputs.sha
+	$(call run_views,ff,ff,func,lib,$@)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sha
+	$(call run_views,$*,ss,$*,sdc,$@)
+
+# COPIES
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# CHECK
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) $(addprefix --corner ,$(VIEWS_CORNERS))
+VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+
+views-check: $(VIEW_FILES)
+	@$(CHECK_VIEWS) $(VIEWS_DIR) > $(VIEWS_DIR)/check.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check.log; exit $$status
+
+# A doctored copy: pix_eol taken out of the LEF and its height cut to the
+# core's, strm_sof renamed in the SS model, ring_clk no longer a clock and
+# pix_ready without setup arcs in the FF model, strm_valid turned round in the
+# pin order and strm_data a bit narrower in the netlist.
+views-check-fails: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
+	@sed -e '/^  PIN pix_eol$$/,/^  END pix_eol$$/d' -e 's/^  SIZE 325.08 BY 162.54 ;/  SIZE 325.08 BY 160.38 ;/' \
+	    $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD_DIR)/$(TOP).lef
+	@sed -e 's/pin("strm_sof")/pin("strm_start")/' $(VIEWS_DIR)/$(TOP)_ss.lib > $(VIEWS_BAD_DIR)/$(TOP)_ss.lib
+	@sed -e '/pin("ring_clk")/,/clock : true/{/clock : true/d}' \
+	    -e '/pin("pix_ready")/,/^    }/s/timing_type : setup_rising/timing_type : hold_rising/' \
+	    $(VIEWS_DIR)/$(TOP)_ff.lib > $(VIEWS_BAD_DIR)/$(TOP)_ff.lib
+	@sed -e 's/^strm_valid,input,/strm_valid,output,/' $(VIEWS_DIR)/pin_order.csv > $(VIEWS_BAD_DIR)/pin_order.csv
+	@sed -e 's/^ input \[63:0\] strm_data;/ input [62:0] strm_data;/' $(VIEWS_DIR)/$(TOP).v > $(VIEWS_BAD_DIR)/$(TOP).v
+	@cp $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_BAD_DIR)/
+	@if $(CHECK_VIEWS) $(VIEWS_BAD_DIR) > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
+	    echo "check_views passed the doctored views"; exit 1; fi
+	@grep "^check_views: FAIL" $(VIEWS_BAD_DIR)/check.log || tail -n 20 $(VIEWS_BAD_DIR)/check.log
+	@while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(VIEWS_BAD_DIR)/check.log || { echo "check_views missed: $$expected"; exit 1; }; \
+	done < tests/cases/views_bad.expect
+	@echo "check_views refused the doctored views as expected"
