@@ -59,14 +59,17 @@ early-synth: $(SYNTH_NETLIST)
 # final netlist and database. Every step runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
-FINAL_STEPS := scan-sim SCAN_NETLIST=$(FINAL_NETLIST)|vt-share VT_LAYOUT=$(FINAL_NETLIST)|four-state|net-report|clock-report|views-check
+FINAL_CHECKS := four-state net-report clock-report views-check
 
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	IFS='|'; for step in $(FINAL_STEPS); do \
-	    IFS=' '; $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
-	done; exit $$status
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(FINAL_NETLIST) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 10 --only lock,design,bench,coverage,mutants --out build/signoff-function
