@@ -63,6 +63,16 @@ the clocks are ideal.
      - 0
      - 0
      - die 52,839, cells 27,296
+   * - `r06 <r06_signoff_pass.rst>`_
+     - ee3e8c1, ccbc846
+     - whole sign-off of r05's layout, and ``make signoff`` from a clean
+       checkout: SIGNOFF PASS
+     - 0.0 (worst setup slack +19.7)
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - die 52,839, cells 27,296
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561). The area
