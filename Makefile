@@ -59,12 +59,12 @@ early-synth: $(SYNTH_NETLIST)
 # final netlist and database. Every step runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
-FINAL_CHECKS := four-state net-report clock-report views-check
+FINAL_CHECKS := check-floorplan-final four-state net-report clock-report views-check
 
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(FINAL_NETLIST) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \

@@ -109,20 +109,23 @@ set_output_delay {*}$ring -max $ring_budget [get_ports {ring_data_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_data_out[*]}]
 
 # Scan (south)
-# Chains 14 and 15 are stitched through the ring_clk registers, so their ports
-# are timed against ring_clk.
-set scan_core [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                          scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+# Chains 0 to 10 are stitched through the clk registers and chains 11 to 15
+# through the ring_clk registers, so each port is timed against its chain's
+# clock.
+set scan_core [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                          scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set scan_ring [get_ports {scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set scan_ring_out [get_ports {scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core -max $scan_budget $scan_core
 set_input_delay {*}$core -min 0 $scan_core
 set_output_delay {*}$core -max $scan_budget $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$ring -max $ring_budget [get_ports {scan_in[14] scan_in[15]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[14] scan_in[15]}]
-set_output_delay {*}$ring -max $ring_budget [get_ports {scan_out[14] scan_out[15]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$ring -max $ring_budget $scan_ring
+set_input_delay {*}$ring -min 0 $scan_ring
+set_output_delay {*}$ring -max $ring_budget $scan_ring_out
+set_output_delay {*}$ring -min 0 $scan_ring_out
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. The crossings are the commit request and

@@ -46,8 +46,8 @@ Results
      - Every SRAM read is issued and captured outside the stall. Fill writes
        are never held and have priority. The SRAM wrappers name the project's
        own overwrite models.
-     - ``stall_phase``, and on the netlist by the gate-level runs of
-       sign-off (not run yet)
+     - ``stall_phase``, and on the synthesized and final netlists by the
+       gate-level runs of sign-off (r05, r06)
    * - 3
      - After a core reset alone, up to 1,024 prefetch reads left in the fabric
        while ``fs_rd_rsp_ready`` was low arrive as the new frame's data. A

@@ -578,9 +578,25 @@ Scan
 In ``shift`` mode ``scan_en`` is high, both clocks run at 100 MHz and every
 clock gate is open through its test enable. There are 16 chains of ASAP7 SDFH
 flops, which have only an inverted output, so a chain may invert its data.
-Chains 0 to 13 run on ``clk`` and chains 14 and 15 on ``ring_clk``, each from
-``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers' flops are not
-scanned. Chain lengths are set when the chains are stitched after placement.
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on one clock, shared
+between the clocks in proportion to their flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each chain
+   * - 0 to 10
+     - ``clk``
+     - 1,042 or 1,043
+   * - 11 to 15
+     - ``ring_clk``
+     - 950 or 951
+
+The longest chain sets the shift time, 1,043 cycles a pattern. The reset
+synchronizers' flops are not scanned. The order of the flops within a chain is
+set in the layout, once the clock tree stands.
 
 ``scan_en`` must be low in functional operation, because it also opens every
 clock gate. ``scan_out`` toggles in functional operation and carries no
@@ -673,5 +689,5 @@ The chip team must:
   ``pix_ready``, and accept a frame cut short by a core reset.
 - Keep ``ring_commit`` low while ``ring_shift`` is high, and hold
   ``scan_en`` low in functional operation.
-- Connect the scan chains on their own clocks, chains 0 to 13 with ``clk``
-  and chains 14 and 15 with ``ring_clk``.
+- Connect the scan chains on their own clocks, chains 0 to 10 with ``clk``
+  and chains 11 to 15 with ``ring_clk``.

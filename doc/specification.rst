@@ -617,9 +617,14 @@ Modes
 
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
 gate is open through its test enable. Full scan uses ASAP7's SDFH flops, which
-have only QN, so chains invert. There are 16 chains stitched by location,
-chains 0 to 13 in ``clk`` and 14 and 15 in ``ring_clk``, so no chain crosses
-clocks. The reset synchronizers' flops are not scanned.
+have only QN, so chains invert. The 16 chains are shared between the clocks
+in proportion to their flops, 11 in ``clk`` (chains 0 to 10, 11,474 flops) and
+5 in ``ring_clk`` (chains 11 to 15, 4,756 flops), so no chain crosses clocks
+and the longest chain, which sets the shift time, is 1,043 flops, 3% above
+the mean. The chains are stitched by location after placement and ordered
+again by clock leaf net once the tree stands, so that a link between two flops
+sees no skew between tree branches. The reset synchronizers' flops are not
+scanned.
 
 Memories
 --------
@@ -674,14 +679,19 @@ ring and scan on the south. Signals use M1 to M7, the supply mesh M8 and M9.
 
 The first estimate was 7,900 um2 of cells plus 25% for hold buffers, the
 clock tree, taps and repair, with 14,012 um2 of macros, so a core of about
-41,000 um2 and a die near 290 x 145 um. Synthesis corrected it:
+41,000 um2 and a die near 290 x 145 um. Synthesis corrected the cell figures,
+and the routed runs corrected the allowance. From the synthesized cells with
+their scan twins to the routed design (taps, the tree, port and hold buffers,
+repair), r05 grew by 11%, most of it in 8,275 hold buffers. Once the hold
+buffers were settled at their causes (run r07), the growth at global route
+was 7.2%, and the allowance is 7%:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
-     - synthesis
+     - at RTL freeze
    * - cells (logic cells, buffers and ties aside)
      - 50,000
      - 75,000
@@ -694,18 +704,18 @@ clock tree, taps and repair, with 14,012 um2 of macros, so a core of about
    * - scan flops in place of plain ones
      - in the allowance
      - 1,180 um2
-   * - 25% for hold buffers, clock tree, taps and repair
-     - 2,000 um2
-     - 2,990 um2
+   * - layout allowance
+     - 25%, 2,000 um2
+     - 7%, 840 um2
    * - macros
      - 14,012 um2
      - 14,012 um2
    * - core at 56%
      - 41,000 um2
-     - 51,790 um2 (322.92 x 160.38 um, 594 rows)
+     - 47,870 um2 (310.50 x 154.17 um, 571 rows)
    * - die
      - 290 x 145 um
-     - 325.08 x 162.54 um
+     - 312.66 x 156.33 um, 48,877 um2
 
 The planned size is therefore about 75,000 cells with two slices. The
 configuration alone holds about 7,000 flops (the 151-register ring segment,
@@ -723,9 +733,24 @@ Clock trees
 The ``clk`` root buffer stands in the band above the macro row near the
 middle of the die, and the tree spreads from there. The SRAM clock pins are
 taken off the net while the tree is built and then join the register tree
-beside the nearest leaf buffer, each with a buffer of its own, so an SRAM is
-clocked with its port registers and not ahead of them. ``ring_clk`` has a
-tree of its own.
+beside the nearest leaf buffer, each with a buffer of its own.
+
+Each SRAM's clock offset is then chosen from its paths. An SRAM clocked
+earlier than its registers gains hold slack at its inputs, which need 50 ps
+of hold, and setup slack on its read paths (240 ps of derated clock-to-output
+plus logic), and it loses setup slack on the paths into it, which are mostly
+short. The SRAM's buffer therefore moves up its branch of the tree, a level at
+a time, while its inputs miss the hold margin and the paths into it keep 30 ps
+of setup. The line buffers, the pixel SRAMs and the rate buffers move up one
+or two levels (30 to 50 ps at FF). The corner-row SRAMs stay beside their
+leaves, because the delta expansion leaves their write data under 20 ps of
+setup. An SRAM clocked late would need more hold buffers at its inputs.
+
+The ``ring_clk`` tree is built alike. The update register copies the ring
+segment flop to flop, each behind a clock gate of its own, and the two
+branches part near the root, so 5% OCV on each left the copies with no hold
+margin on global routes. The segment's gate is fed two buffers later (about
+20 ps at FF), which only the ``ring_data_in`` inputs pay for.
 
 The routed tree is held to these bounds at both corners:
 
@@ -735,7 +760,7 @@ The routed tree is held to these bounds at both corners:
    * - figure
      - bound
      - reason
-   * - ``clk`` skew over every sink, SRAMs included
+   * - ``clk`` skew over the registers
      - 50 ps
      - twice the tree builder's bound of 25 ps, with room for the extracted
        wires
@@ -743,9 +768,14 @@ The routed tree is held to these bounds at both corners:
      - 400 ps
      - the 5% derates each way cost up to a tenth of the insertion on paths
        whose clocks share no branch
-   * - SRAM clock pin against the mean register arrival
+   * - SRAM clock pin ahead of the mean register arrival
+     - 120 ps
+     - no SRAM input needs more than about 60 ps of extra hold at FF (50 ps
+       of hold and 8 ps of uncertainty against the shortest clock-to-output),
+       about 100 ps at SS, with room for the extracted wires
+   * - SRAM clock pin behind the mean register arrival
      - 40 ps
-     - an SRAM clocked early needs more hold buffers on its 50 ps inputs
+     - each picosecond costs hold at inputs that want 50 ps
    * - ``ring_clk`` skew
      - 100 ps
      - the ring runs at 10 ns, so its skew matters for hold alone

@@ -4,9 +4,10 @@ if {$report_corner ni {ss ff}} {
 }
 
 # LIMITS
-set clk_skew_limit 50           ;# twice the tree builder's bound, room for extracted wires
+set clk_skew_limit 50           ;# over the registers, twice the tree builder's bound, room for extracted wires
 set clk_insertion_limit 400     ;# the 5% derates each way cost up to a tenth of it on paths that share no branch
-set sram_offset_limit 40        ;# an SRAM clocked early needs hold buffers on inputs that want 50 ps of hold
+set sram_early_limit 120        ;# ahead of the mean register arrival, see the specification's Clock trees
+set sram_late_limit 40          ;# behind it, where each picosecond costs hold at inputs that want 50 ps
 set ring_skew_limit 100         ;# ring_clk runs at 10 ns, so its skew matters for hold alone
 
 set flow_input $::env(REPORT_DB)
@@ -129,10 +130,11 @@ foreach clock [dict keys $arrivals] {
     lappend extremes [format "%-9s %-8s %7.1f  %s" $clock latest [lindex $order end] [lindex $order end-1]]
 
     set skew_limit [expr {$clock eq "clk" ? $clk_skew_limit : $ring_skew_limit}]
-    lappend checks [list "$clock skew over all sinks" $skew $skew_limit]
-    if {$skew > $skew_limit} {
-        fail [format "%s skew %.1f ps over all sinks at %s, above %d ps, from %s to %s" \
-            $clock $skew $report_corner $skew_limit [lindex $order 0] [lindex $order end-1]]
+    set flop_order [lsort -real -stride 2 -index 1 $flops]
+    lappend checks [list "$clock skew over registers" $flop_skew $skew_limit]
+    if {$flop_skew > $skew_limit} {
+        fail [format "%s skew %.1f ps over the registers at %s, above %d ps, from %s to %s" \
+            $clock $flop_skew $report_corner $skew_limit [lindex $flop_order 0] [lindex $flop_order end-1]]
     }
     if {$clock eq "clk"} {
         lappend checks [list "clk insertion delay" $high $clk_insertion_limit]
@@ -140,17 +142,21 @@ foreach clock [dict keys $arrivals] {
             fail [format "clk insertion delay %.1f ps at %s, above %d ps, at %s" \
                 $high $report_corner $clk_insertion_limit [lindex $order end-1]]
         }
-        set worst_offset 0
+        set earliest 0
+        set latest 0
         dict for {pin late} $srams {
             set offset [expr {$late - $flop_mean}]
-            set worst_offset [expr {max($worst_offset, abs($offset))}]
-            if {abs($offset) > $sram_offset_limit} {
+            set earliest [expr {max($earliest, -$offset)}]
+            set latest [expr {max($latest, $offset)}]
+            set limit [expr {$offset < 0 ? $sram_early_limit : $sram_late_limit}]
+            if {abs($offset) > $limit} {
                 fail [format "clk SRAM %s arrives at %.1f ps, %.1f ps %s the mean register arrival %.1f ps at %s, limit %d ps" \
                     $pin $late [expr {abs($offset)}] [expr {$offset < 0 ? "ahead of" : "behind"}] \
-                    $flop_mean $report_corner $sram_offset_limit]
+                    $flop_mean $report_corner $limit]
             }
         }
-        lappend checks [list "SRAM offset from flop mean" $worst_offset $sram_offset_limit]
+        lappend checks [list "SRAM ahead of flop mean" $earliest $sram_early_limit]
+        lappend checks [list "SRAM behind flop mean" $latest $sram_late_limit]
     }
 }
 

@@ -58,6 +58,142 @@ if {![info exists tree_options]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$tree_options
 report_cts -out_file $flow_dir/cts_tree.rpt
 
+# RING SEGMENT CLOCK
+# The update register copies the ring segment flop to flop, each side behind
+# a clock gate of its own, and the two branches part near the ring_clk root.
+# With 5% OCV on each branch the copies held 0 to 4 ps of hold slack on global
+# routes, and repair gave about 2,000 of them a hold buffer each (r07). The
+# segment's gate is fed two buffers later instead, about 20 ps at FF, twice
+# the step measured on these paths from placement to global-route estimates.
+# The segment only shifts and launches into the update register and the
+# status copy, so no path loses but the 16 bits from ring_data_in.
+set shift_gate ""
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match {u_config?u_shift_gate?u_cell} [$inst getName]]} {
+        set shift_gate $inst
+    }
+}
+if {$shift_gate eq ""} {
+    error "cts: no clock gate of the ring segment"
+}
+foreach step {1 2} {
+    insert_buffer -load_pins [get_pins [get_full_name [get_cells [$shift_gate getName]]]/CLK] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ring_segment_delay -net_name ring_segment_delay
+}
+
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree, so a link between
+# flops on two leaf nets sees the skew between them, and in the last routed
+# run every scan link that needed hold buffers was such a link. Each chain is
+# ordered again by leaf net: the leaves follow one another by the mean old
+# position of their flops, and the flops of a leaf keep their old order. The
+# last flop stays last, because the stitch chose it as an allowed end. Each
+# flop takes the QN of the one before it directly, and the buffers and
+# inverters that repair put on the old links are removed once they drive
+# nothing.
+proc scan_loads {net} {
+    set loads {}
+    set buffers {}
+    set open [list $net]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend loads $iterm
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend open [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    list $loads $buffers
+}
+
+proc leaf_of {inst} { [[$inst findITerm CLK] getNet] getName }
+
+set scan_chain_clock {}
+foreach {clock count} $scan_chains {
+    lappend scan_chain_clock {*}[lrepeat $count $clock]
+}
+set chain_links {}
+set crossing_before 0
+set crossing_after 0
+set dropped_buffers {}
+for {set chain 0} {$chain < [llength $scan_chain_clock]} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    set net $head
+    while 1 {
+        lassign [scan_loads $net] loads buffers
+        lappend dropped_buffers {*}$buffers
+        if {[llength $loads] == 0} break
+        if {[llength $loads] != 1} {
+            error "cts: chain $chain forks after [llength $order] flops"
+        }
+        set inst [[lindex $loads 0] getInst]
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    set last [lindex $order end]
+    set position 0
+    set groups {}
+    foreach inst [lrange $order 0 end-1] {
+        dict lappend groups [leaf_of $inst] [list $position $inst]
+        incr position
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / double([llength $members])}]
+        if {$leaf eq [leaf_of $last]} { set mean 1e12 }
+        lappend keyed [list $mean [lmap entry $members {lindex $entry 1}]]
+    }
+    set new_order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend new_order {*}[lindex $entry 1]
+    }
+    lappend new_order $last
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        if {[leaf_of $previous] ne [leaf_of $next]} { incr crossing_before }
+    }
+    foreach previous [lrange $new_order 0 end-1] next [lrange $new_order 1 end] {
+        if {[leaf_of $previous] ne [leaf_of $next]} { incr crossing_after }
+    }
+
+    # Rewire. The first flop keeps the net behind scan_in, each other flop takes
+    # the QN net of the one before it.
+    set first_net [[[lindex $order 0] findITerm SI] getNet]
+    foreach inst $new_order {
+        [$inst findITerm SI] disconnect
+    }
+    set net $first_net
+    foreach inst $new_order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    set clock [lindex $scan_chain_clock $chain]
+    dict set chain_links $chain [list $clock $new_order]
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach name [lsort -unique $dropped_buffers] {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} continue
+        set net [[$buffer findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set removed 1
+        }
+    }
+}
+puts "cts: scan links across leaf nets, $crossing_before before and $crossing_after after ordering by leaf"
+source [file join [file dirname [info script]] scan_record.tcl]
+write_chain_record $flow_dir/scan_chains_tree.txt $chain_links cts
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM joins the tree beside the leaf net nearest its clock pin, among
 # those that hang under the net it came from through tree buffers alone. It
@@ -134,15 +270,99 @@ set_propagated_clock [all_clocks]
 # 10 ns), so it is cut here and left out of repair.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# HOLD MARGIN
+# On r05's routed netlist, of the endpoints within 20 ps of a hold miss on
+# placement-estimated wires, one in 20 lost more than 2.7 ps once extracted
+# (one in 100 lost 4.5 ps, the worst 9.6 ps). The margin covers 19 in 20, and
+# the route and ECO stages repair the rest on better wires.
+set hold_margin 3
+
+# SRAM CLOCK OFFSETS
+# An SRAM clocked earlier than its registers gains hold slack at its inputs,
+# which need 50 ps, and setup slack on its read paths, and loses setup slack on
+# the paths into it. Each SRAM therefore moves up its branch of the tree, a
+# level at a time, while its inputs miss the hold margin and the paths into it
+# keep the setup reserve. Slacks are read with the SRAM beside its leaf.
+set sram_setup_reserve 30       ;# the worst step from estimated to extracted setup slack in r05
+proc pin_slack {pins kind} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $kind]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc clock_arrival {corner pin} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    error "cts: no clk arrival at [get_full_name $pin]"
+}
+
+set offset_lines [list [format "%-36s %8s %8s %8s %6s %9s %9s" sram "in hold" "in setup" "read" levels "shift ss" "shift ff"]]
+foreach inst $macros {
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs [get_pins $name/clk]]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set hold [pin_slack $inputs slack_min]
+    set setup [pin_slack $inputs slack_max]
+    set read [pin_slack $outputs slack_max]
+
+    # Tree nets above the SRAM's buffer, nearest first, with the arrival at
+    # each net's driver
+    set own ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set own [$iterm getInst] }
+    }
+    set net [[$own findITerm A] getNet]
+    set base_ss ""
+    set chosen 0
+    set chosen_net $net
+    set chosen_shift {0 0}
+    set level 0
+    while {$hold ne "" && $setup ne ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set pin [get_pins [get_full_name $driver]]
+        set arrival_ss [clock_arrival ss $pin]
+        set arrival_ff [clock_arrival ff $pin]
+        if {$base_ss eq ""} {
+            lassign [list $arrival_ss $arrival_ff] base_ss base_ff
+        }
+        set shift_ss [expr {$base_ss - $arrival_ss}]
+        set shift_ff [expr {$base_ff - $arrival_ff}]
+        if {$hold + [lindex $chosen_shift 1] >= $hold_margin || $setup - $shift_ss < $sram_setup_reserve} break
+        set chosen $level
+        set chosen_net $net
+        set chosen_shift [list $shift_ss $shift_ff]
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr level
+    }
+    if {$chosen_net ne [[$own findITerm A] getNet]} {
+        [$own findITerm A] disconnect
+        [$own findITerm A] connect $chosen_net
+    }
+    lappend offset_lines [format "%-36s %8s %8s %8s %6d %9.1f %9.1f" $name \
+        [format %.1f $hold] [format %.1f $setup] [format %.1f $read] $chosen {*}$chosen_shift]
+}
+puts [join $offset_lines \n]
+set offset_report [open $flow_dir/cts_sram_offsets.rpt w]
+puts $offset_report [join $offset_lines \n]
+close $offset_report
+estimate_parasitics -placement
 puts "cts: before repair"
 report_wns
 report_tns
 report_worst_slack -min
 
 # SETUP AT SS, HOLD AT FF
-# The SRAMs want 50 ps of hold, which their views already state. The margin
-# covers the step from estimated wires to extracted ones.
-set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

@@ -4,10 +4,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The platform leaves M8 and M9 without resistance, which stops any drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # CORE GRID
 # Rails on M1 and M2 under every row and M9 straps over the whole core, joined by
 # a via stack wherever a strap crosses a rail of its own net.

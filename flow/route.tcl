@@ -41,10 +41,14 @@ if {$stage eq "grt"} {
     report_worst_slack -min
 
     # REPAIR ON GLOBAL ROUTES
+    # On r05, of the endpoints within 20 ps of a hold miss on global-route
+    # estimates, one in 20 lost more than 3.5 ps once extracted (one in 100
+    # lost 6 ps, the worst 11.7 ps). The margin covers 19 in 20, and the ECO
+    # stage repairs the rest on extracted wires.
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 4
     detailed_placement
     global_route -end_incremental
     check_placement -verbose

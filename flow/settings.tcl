@@ -4,7 +4,10 @@ set reset_ports {rst_n ring_rst_n}
 
 # FLOORPLAN
 set target_utilization 0.56
-set growth_allowance 0.25       ;# hold buffers, clock tree, taps and repair, over synthesized cells
+# Growth from the synthesized cells with their scan twins to the routed cells
+# (taps, tree, port and hold buffers, repair), as measured at global route in
+# r07 (7.2%), whose hold repair was settled at its causes
+set growth_allowance 0.07
 set die_aspect 2.0              ;# width over height
 set core_margin 1.08            ;# four rows, on the site grid too
 set row_height 0.270
@@ -66,7 +69,8 @@ set supply_layers {M8 M9}
 set supply_nets {VDD VSS}
 
 # SCAN
-set scan_chains {clk 14 ring_clk 2}
+set scan_chains {clk 11 ring_clk 5}  ;# in proportion to each clock's flops
+set scan_chain_spread 0.05      ;# longest chain over the mean of all chains, at most
 set scan_enable_fanout 16       ;# loads of one scan_en buffer
 
 # PLACEMENT

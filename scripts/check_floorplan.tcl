@@ -68,6 +68,16 @@ if {$placed > $target_utilization + $utilization_tolerance} {
     fail [format "placed utilization %.2f%% already exceeds the %.0f%% target" [expr {100 * $placed}] [expr {100 * $target_utilization}]]
 }
 
+# The routed layout, tree and hold buffers in, must fill the core to within a
+# point of the target.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    puts [format "routed utilization %.2f%%" [expr {100 * $placed}]]
+    if {abs($placed - $target_utilization) > $utilization_tolerance} {
+        fail [format "the routed design fills %.2f%% of the core, off the %.0f%% target by more than %.0f point" \
+            [expr {100 * $placed}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    }
+}
+
 # MACROS
 set macro {}
 foreach {label pattern master side} $macro_row {
@@ -380,13 +390,26 @@ dict for {chain entry} $traced {
             [lindex $entry 0], [lindex $entry 1] flops, inverted [lindex $entry 2] in the layout"
     }
 }
+# Chains of one clock differ by a flop at most, and the longest chain, which
+# sets the shift time, stays near the mean of all chains.
+set all_lengths {}
 foreach {clock count} $scan_chains {
     set found [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
     puts "chains in $clock: [llength $found], lengths [lsort -integer -unique $found]"
+    lappend all_lengths {*}$found
     if {[llength $found] != $count} {
         fail "$clock has [llength $found] chains, not $count"
     } elseif {[tcl::mathfunc::max {*}$found] - [tcl::mathfunc::min {*}$found] > 1} {
         fail "chains in $clock are unbalanced: [lsort -integer $found]"
+    }
+}
+if {[llength $all_lengths]} {
+    set longest [tcl::mathfunc::max {*}$all_lengths]
+    set mean [expr {double([tcl::mathop::+ {*}$all_lengths]) / [llength $all_lengths]}]
+    puts [format "longest chain %d flops, %.3f times the mean of %.1f" $longest [expr {$longest / $mean}] $mean]
+    if {$longest > (1.0 + $scan_chain_spread) * $mean} {
+        fail [format "the longest chain has %d flops, over %.0f%% above the mean of %.1f" \
+            $longest [expr {100 * $scan_chain_spread}] $mean]
     }
 }
 set unstitched [expr {[dict size $scan_flops] - [dict size $stitched]}]
@@ -446,16 +469,29 @@ foreach name $supply_nets {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] {
-        if {[string match M* $layer] && [scan $layer M%d] > 7} {
-            fail "signal net [$net getName] uses $layer"
-            break
+# Signal wiring is read from the DEF's NETS section, where each route segment
+# names its layer.
+set channel [open $def_file]
+set in_nets 0
+set net ""
+set high {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS \d+ ;} $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        regexp {^\s*- (\S+)} $line -> net
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $line] {
+            if {[scan $layer M%d] > [scan $top_signal M%d] && ![dict exists $high $net]} {
+                dict set high $net $layer
+            }
         }
     }
+}
+close $channel
+dict for {name layer} $high {
+    fail "signal net $name uses $layer"
 }
 
 # VERDICT
