@@ -29,8 +29,8 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@$(call run_scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))); status=$$?; \
 	    grep -h "^scan_shift:\|^ERROR\|error:" $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))/sim.log | head -n 40; exit $$status
 
-# One netlist has chain 7 cut after flop 400, the other has flops 1200 and
-# 1201 of chain 14 exchanged. Each must fail, naming its chain.
+# One netlist has chain 7 cut after flop 400, the other has flops 900 and
+# 901 of chain 14 exchanged. Each must fail, naming its chain.
 scan-sim-fails: $(PLACED_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_fault.py --chains $(SCAN_CHAINS) --netlist $(PLACED_NETLIST) \
 	    --out $(SCAN_DIR)/cut/placed.v --cut 7:400
@@ -40,11 +40,11 @@ scan-sim-fails: $(PLACED_NETLIST) $(SCAN_CHAINS)
 	@grep -q "chain 7 (clk, [0-9]* flops): scan_out bit 0 is x" $(SCAN_DIR)/cut/sim.log \
 	    || { echo "scan-shift simulation did not name chain 7"; exit 1; }
 	python3 scripts/scan_fault.py --chains $(SCAN_CHAINS) --netlist $(PLACED_NETLIST) \
-	    --out $(SCAN_DIR)/swap/placed.v --swap 14:1200:1201
+	    --out $(SCAN_DIR)/swap/placed.v --swap 14:900:901
 	@if $(call run_scan_sim,$(SCAN_DIR)/swap/placed.v,$(SCAN_DIR)/swap); then \
 	    echo "scan-shift simulation passed a netlist with two flops of chain 14 exchanged"; exit 1; fi
 	@grep -m 2 "^ERROR" $(SCAN_DIR)/swap/sim.log
-	@grep -q "chain 14 position 120[01] " $(SCAN_DIR)/swap/sim.log \
+	@grep -q "chain 14 position 90[01] " $(SCAN_DIR)/swap/sim.log \
 	    || { echo "scan-shift simulation did not name chain 14"; exit 1; }
 	@echo "scan-shift simulation refused both bad netlists as expected"
 

@@ -7,8 +7,9 @@ LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) \
     FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(SDC) SDC_MODE=flow
-FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/laypnr_stage.tcl tools/pnr.mk $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan_record.tcl tools/laypnr_stage.tcl tools/pnr.mk $(SDC)
 FLOW_KEY = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(PNR_THREADS)
+TREE_SCAN_CHAINS := $(FLOW_DIR)/scan_chains_tree.txt
 
 # Stops at anything dropped or guessed, a constraint that matches nothing among
 # them. A failed stage leaves none of its outputs behind.
@@ -20,7 +21,8 @@ $(PNR_ENV) FLOW_STAGE=$(1) taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS)
 @grep -h "^floorplan:\|^scan_swap:\|^scan_stitch:\|^cts:\|^route:\|^eco:\|^wns\|^tns\|^worst slack\|^Design area\|GRT-9010\|GRT-9011\|The run ends" $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan place cts route eco gds picture picture-final check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route eco gds picture picture-final check-floorplan check-floorplan-fails \
+    check-floorplan-final check-floorplan-final-fails hold-report
 
 # STAGES
 # Each stage stamps the content of its scripts and of the stamp before it, so a
@@ -58,9 +60,9 @@ $(FLOW_DIR)/5_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_DIR)/5_place.s
 $(FLOW_DIR)/6_cts.sha: $(FLOW_DIR)/5_place.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/5_place.sha $(FLOW_COMMON) flow/cts.tcl,$(FLOW_KEY))
 
-$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/6_cts.sha
-	$(call run_stage,cts,$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def)
-	@cat $(FLOW_DIR)/cts_clocks.rpt
+$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def $(TREE_SCAN_CHAINS) &: $(FLOW_DIR)/6_cts.sha
+	$(call run_stage,cts,$(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/cts.def $(TREE_SCAN_CHAINS))
+	@cat $(FLOW_DIR)/cts_sram_offsets.rpt $(FLOW_DIR)/cts_clocks.rpt
 
 $(FLOW_DIR)/7_grt.sha: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/6_cts.sha $(FLOW_COMMON) flow/route.tcl,$(FLOW_KEY))
@@ -138,3 +140,39 @@ check-floorplan-fails: $(PLACED_DEF)
 	    grep -qF -- "$$expected" $(BAD_DIR)/check.log || { echo "check_floorplan missed: $$expected"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expect
 	@echo "check_floorplan refused the bad floorplan as expected"
+
+# The routed layout, with the chains as the tree stage ordered them, must also
+# fill the core to within a point of the target.
+FINAL_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan.rpt \
+    CHECK_SCAN_CHAINS=$(TREE_SCAN_CHAINS) CHECK_ROUTED=1
+BAD_FINAL_DIR = $(FLOW_DIR)/bad_final
+
+check-floorplan-final: $(FINAL_DEF) $(TREE_SCAN_CHAINS)
+	$(FINAL_CHECK_ENV) CHECK_DEF=$(FINAL_DEF) openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/check_floorplan_final.log 2>&1; status=$$?; \
+	    sed -n '/^die /,$$p' $(FLOW_DIR)/check_floorplan_final.log; exit $$status
+
+check-floorplan-final-fails: $(FINAL_DEF) $(TREE_SCAN_CHAINS)
+	@mkdir -p $(BAD_FINAL_DIR)
+	$(FINAL_CHECK_ENV) CHECK_DEF=$(FINAL_DEF) BAD_DEF=$(BAD_FINAL_DIR)/final.def \
+	    openroad -no_init -threads $(PNR_THREADS) -exit tests/cases/floorplan_final_bad.tcl > $(BAD_FINAL_DIR)/edit.log 2>&1 \
+	    || { tail -n 20 $(BAD_FINAL_DIR)/edit.log; exit 1; }
+	@if $(FINAL_CHECK_ENV) CHECK_DEF=$(BAD_FINAL_DIR)/final.def openroad -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(BAD_FINAL_DIR)/check.log 2>&1; then echo "check_floorplan passed the bad routed layout"; exit 1; fi
+	@sed -n '/check_floorplan: FAIL/,$$p' $(BAD_FINAL_DIR)/check.log
+	@while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(BAD_FINAL_DIR)/check.log || { echo "check_floorplan missed: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_final_bad.expect
+	@echo "check_floorplan refused the bad routed layout as expected"
+
+# HOLD BUFFERS
+# Hold buffers of a database by the class of endpoint behind them, and scan
+# links by leaf net (HOLD_DB, the routed database unless given).
+HOLD_DB ?= $(FLOW_DIR)/9_eco.odb
+hold-report: $(HOLD_DB)
+	@mkdir -p build/reports
+	$(PNR_ENV) REPORT_DB=$(HOLD_DB) REPORT_FILE=build/reports/hold_$(basename $(notdir $(HOLD_DB))).rpt \
+	    taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -exit flow/hold_report.tcl \
+	    > build/reports/hold_$(basename $(notdir $(HOLD_DB))).log 2>&1 \
+	    || { tail -n 20 build/reports/hold_$(basename $(notdir $(HOLD_DB))).log; exit 1; }
+	@cat build/reports/hold_$(basename $(notdir $(HOLD_DB))).rpt
