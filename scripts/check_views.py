@@ -7,7 +7,6 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-DIE_UM = (325.08, 162.54)
 SIDE_ORDER = ("north", "south", "east", "west")
 PIN_ORDER_HEADER = ["name", "direction", "side", "layer", "x_um", "y_um"]
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
@@ -338,13 +337,34 @@ def check_model(label, model, reference, clocks, budgets, inputs, outputs):
                        f"{figure(delays, min)}{figure(delays, max)}  {short_names(ports)}")
 
 
-def check_lef(label, lef, reference, top):
+def die_size(path):
+    units = None
+    try:
+        with open(path) as channel:
+            for line in channel:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+                if match and units:
+                    x0, y0, x1, y1 = (int(value) for value in match.groups())
+                    return ((x1 - x0) / units, (y1 - y0) / units)
+                if line.startswith("COMPONENTS"):
+                    break
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+        return None
+    fail(f"{path}: no UNITS and DIEAREA ahead of the components")
+    return None
+
+
+def check_lef(label, lef, reference, top, die):
     if lef["macro"] != top:
         fail(f"{label}: macro {lef['macro']}, not {top}")
     if lef["size"] is None:
         fail(f"{label}: no SIZE")
-    elif any(abs(have - want) > 0.0005 for have, want in zip(lef["size"], DIE_UM)):
-        fail(f"{label}: SIZE {lef['size'][0]:g} x {lef['size'][1]:g} um, the die is {DIE_UM[0]:g} x {DIE_UM[1]:g} um")
+    elif die is not None and any(abs(have - want) > 0.0005 for have, want in zip(lef["size"], die)):
+        fail(f"{label}: SIZE {lef['size'][0]:g} x {lef['size'][1]:g} um, the die is {die[0]:g} x {die[1]:g} um")
     compare_ports(label, reference, {bit: pin[0] for bit, pin in lef["pins"].items()})
 
 
@@ -373,6 +393,7 @@ def main():
     parser.add_argument("--top", default="arbutus_dsc")
     parser.add_argument("--corner", dest="corners", action="append", help="corner of a timing model; ss and ff unless given")
     parser.add_argument("--mode", default="func", help="mode of the timing models and of the SDC read for the groups")
+    parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF, for the die")
     args = parser.parse_args()
 
     args.corners = args.corners or ["ss", "ff"]
@@ -392,7 +413,7 @@ def main():
     lef_path = folder / f"{args.top}.lef"
     lef = lef_view(lef_path)
     if lef:
-        check_lef(lef_path.name, lef, reference, args.top)
+        check_lef(lef_path.name, lef, reference, args.top, die_size(args.def_path))
 
     inputs, outputs = [], []
     for corner in args.corners:
