@@ -70,7 +70,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 # CHECK
-CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) $(addprefix --corner ,$(VIEWS_CORNERS))
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(FINAL_DEF) $(addprefix --corner ,$(VIEWS_CORNERS))
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-check: $(VIEW_FILES)
@@ -82,7 +82,7 @@ views-check: $(VIEW_FILES)
 # pin order and strm_data a bit narrower in the netlist.
 views-check-fails: $(VIEW_FILES)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
-	@sed -e '/^  PIN pix_eol$$/,/^  END pix_eol$$/d' -e 's/^  SIZE 325.08 BY 162.54 ;/  SIZE 325.08 BY 160.38 ;/' \
+	@sed -e '/^  PIN pix_eol$$/,/^  END pix_eol$$/d' -e 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 150.00 ;/' \
 	    $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD_DIR)/$(TOP).lef
 	@sed -e 's/pin("strm_sof")/pin("strm_start")/' $(VIEWS_DIR)/$(TOP)_ss.lib > $(VIEWS_BAD_DIR)/$(TOP)_ss.lib
 	@sed -e '/pin("ring_clk")/,/clock : true/{/clock : true/d}' \
