@@ -73,9 +73,47 @@ the clocks are ideal.
      - 0
      - 0
      - die 52,839, cells 27,296
+   * - `r07 <r07_hold_causes.rst>`_
+     - 4e8bfd3 and its three drafts
+     - global route, three runs at an 11% allowance
+     - 0.0 (flow's timing)
+     - 0.0
+     - +8.4 to +9.4 (FF, flow's timing)
+     - 0
+     - not run
+     - die 49,725, cells 26,830
+   * - `r08 <r08_outline.rst>`_
+     - 4e8bfd3
+     - detailed route, ECO, GDS at the 7% allowance; sign-off's layout,
+       logic, deck and timing groups
+     - 0.0 (worst setup slack +30.9)
+     - 0.0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - die 48,878, cells 26,820
+   * - `r09 <r09_mutants.rst>`_
+     - d456592
+     - mutants of two draws, bench, coverage, gate-level simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r10 <r10_clean_signoff.rst>`_
+     - 51edfac
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS
+     - 0.0 (worst setup slack +30.9)
+     - 0.0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - die 48,878, cells 26,820
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
-the sample of windows that the sign-off command draws (113 of 561). The area
+the sample of windows that the sign-off command draws (113 of 561 up to
+r06, 103 of 512 at the outline of r08). The area
 column gives the die and the flow's design area (cells, taps and macros).
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` writes them. Later whole runs are held within 2%
