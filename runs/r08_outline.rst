@@ -127,6 +127,8 @@ calibration column at (172, 31) um, where the clock and reset pins enter. The
 column mouths above the macro row stay under that. The ECO stage found no
 slack under its 2 ps margins.
 
+.. image:: images/r08_congestion.png
+
 The clock report at SS: ``clk`` skew 29.4 ps over 11,474 registers, insertion
 344.7 ps at the latest sink, SRAMs from 69.9 ps ahead of the mean register
 arrival (LB1) to 32.1 ps behind it (CAL1); ``ring_clk`` skew 61.9 ps, which
