@@ -10,6 +10,12 @@ plan and the requirements found cases 11 to 15. All cases were worked by hand,
 and nothing was simulated or run for the review itself. The fixes are in the
 specification.
 
+The clock and scan plan changed at the locked outline (run r08): chains
+shared by clock and ordered by leaf net, SRAM clock offsets chosen from their
+paths, and the ring segment's clock gate fed later. A review of that change,
+with the routed layout and its timing at hand, found cases 16 to 19. It read
+the layout's figures and ran static timing on the routed database.
+
 Testbench runs are named by their ``+test=`` plusarg. Flow runs are named by
 the figure they produce.
 
@@ -168,12 +174,46 @@ Results
        image at the frame boundary; the frames after it must be bit-exact
        with the new image). The two-cycle window itself is not forced by any
        run.
+   * - 16
+     - The ring segment's flops are clocked about 24 ps after the rest of
+       ``ring_clk`` at FF, and the chains of ``ring_clk`` mixed them with the
+       update register's flops, so 65 scan links ran into the segment and
+       took 185 hold buffers.
+     - medium
+     - The segment's leaves lead their chains, so links run from the segment
+       into the rest and gain hold.
+     - hold-buffer report (r11)
+   * - 17
+     - The interface description's port table still put ``scan_in[13:0]``
+       on ``clk`` and ``scan_in[15:14]`` on ``ring_clk``, against the SDC
+       and the chains. An integrator following it clocks chains 11 to 13
+       wrongly.
+     - medium
+     - The table gives ``[10:0]`` on ``clk`` and ``[15:11]`` on
+       ``ring_clk``.
+     - views check of the SDC groups (r11)
+   * - 18
+     - The stated need behind the 120 ps bound on an early SRAM clock (60 ps
+       of extra hold at FF) did not match the measured 33 ps, and the same
+       bound at FF was about three times what is needed.
+     - low
+     - The reason is restated from the measured need, and the bound is
+       120 ps at SS and 75 ps at FF.
+     - clock report (r11)
+   * - 19
+     - The hold-buffer report followed only buffers, so 192 scan links
+       through inverter pairs and the seven hold buffers on them were counted
+       as functional data.
+     - low
+     - The report follows inverters as well.
+     - hold-buffer report (r11)
 
 High marks a case that stops the block or corrupts its output in normal use.
 Medium marks a failure at a boundary or in sizing that the testbench or the
 flow catches early. We rated cases 9 and 10 low because they changed a
 placement and some figures but not the function, and case 14 low because it
-does not apply to this profile.
+does not apply to this profile. Cases 16 to 19 cost buffers or text but no
+failing path, since the layout of r08 and r10 signed off.
 
 Confirmed
 ---------

@@ -237,27 +237,27 @@ of the 10 ns period.
      - ``clk``
      - south
      - 377 (40%)
-   * - ``scan_in[13:0]``
+   * - ``scan_in[10:0]``
      - in
-     - 14
+     - 11
      - ``clk``
      - south
      - 377 (40%)
-   * - ``scan_in[15:14]``
+   * - ``scan_in[15:11]``
      - in
-     - 2
+     - 5
      - ``ring_clk``
      - south
      - 4,000 (40%)
-   * - ``scan_out[13:0]``
+   * - ``scan_out[10:0]``
      - out
-     - 14
+     - 11
      - ``clk``
      - south
      - 377 (40%)
-   * - ``scan_out[15:14]``
+   * - ``scan_out[15:11]``
      - out
-     - 2
+     - 5
      - ``ring_clk``
      - south
      - 4,000 (40%)

@@ -618,8 +618,8 @@ Modes
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
 gate is open through its test enable. Full scan uses ASAP7's SDFH flops, which
 have only QN, so chains invert. The 16 chains are shared between the clocks
-in proportion to their flops, 11 in ``clk`` (chains 0 to 10, 11,474 flops) and
-5 in ``ring_clk`` (chains 11 to 15, 4,756 flops), so no chain crosses clocks
+in proportion to their flops, 11 in ``clk`` (chains 0 to 10, 11,472 of its
+11,474 flops) and 5 in ``ring_clk`` (chains 11 to 15, 4,754 of its 4,756), so no chain crosses clocks
 and the longest chain, which sets the shift time, is 1,043 flops, 3% above
 the mean. The chains are stitched by location after placement and ordered
 again by clock leaf net once the tree stands, so that a link between two flops
@@ -715,7 +715,7 @@ was 7.2%, and the allowance is 7%:
      - 47,870 um2 (310.50 x 154.17 um, 571 rows)
    * - die
      - 290 x 145 um
-     - 312.66 x 156.33 um, 48,877 um2
+     - 312.66 x 156.33 um, 48,878 um2
 
 The planned size is therefore about 75,000 cells with two slices. The
 configuration alone holds about 7,000 flops (the 151-register ring segment,
@@ -750,7 +750,9 @@ The ``ring_clk`` tree is built alike. The update register copies the ring
 segment flop to flop, each behind a clock gate of its own, and the two
 branches part near the root, so 5% OCV on each left the copies with no hold
 margin on global routes. The segment's gate is fed two buffers later (about
-20 ps at FF), which only the ``ring_data_in`` inputs pay for.
+20 ps at FF). Of the functional paths only the ``ring_data_in`` inputs pay
+for it. The segment's flops lead their scan chains, so that the links run
+from the segment into the rest and gain hold as well.
 
 The routed tree is held to these bounds at both corners:
 
@@ -769,10 +771,11 @@ The routed tree is held to these bounds at both corners:
      - the 5% derates each way cost up to a tenth of the insertion on paths
        whose clocks share no branch
    * - SRAM clock pin ahead of the mean register arrival
-     - 120 ps
-     - no SRAM input needs more than about 60 ps of extra hold at FF (50 ps
-       of hold and 8 ps of uncertainty against the shortest clock-to-output),
-       about 100 ps at SS, with room for the extracted wires
+     - 120 ps at SS, 75 ps at FF
+     - no SRAM input needed more than 33 ps of extra hold at FF (50 ps of
+       hold and 8 ps of uncertainty against a clock-to-output of about
+       25 ps), about 60 ps at SS, and a move of one tree level more
+       (about 25 ps at FF, 40 ps at SS) and the extracted wires come on top
    * - SRAM clock pin behind the mean register arrival
      - 40 ps
      - each picosecond costs hold at inputs that want 50 ps

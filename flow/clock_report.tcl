@@ -6,7 +6,7 @@ if {$report_corner ni {ss ff}} {
 # LIMITS
 set clk_skew_limit 50           ;# over the registers, twice the tree builder's bound, room for extracted wires
 set clk_insertion_limit 400     ;# the 5% derates each way cost up to a tenth of it on paths that share no branch
-set sram_early_limit 120        ;# ahead of the mean register arrival, see the specification's Clock trees
+set sram_early_limit [dict get {ss 120 ff 75} $report_corner]  ;# ahead of the mean register arrival, see the specification's Clock trees
 set sram_late_limit 40          ;# behind it, where each picosecond costs hold at inputs that want 50 ps
 set ring_skew_limit 100         ;# ring_clk runs at 10 ns, so its skew matters for hold alone
 

@@ -65,8 +65,9 @@ report_cts -out_file $flow_dir/cts_tree.rpt
 # routes, and repair gave about 2,000 of them a hold buffer each (r07). The
 # segment's gate is fed two buffers later instead, about 20 ps at FF, twice
 # the step measured on these paths from placement to global-route estimates.
-# The segment only shifts and launches into the update register and the
-# status copy, so no path loses but the 16 bits from ring_data_in.
+# The segment's functional paths lose only on the 16 bits from ring_data_in.
+# Scan links into the segment lose too, so the segment's flops lead their
+# chains (see below).
 set shift_gate ""
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [string match {u_config?u_shift_gate?u_cell} [$inst getName]]} {
@@ -87,7 +88,9 @@ foreach step {1 2} {
 # run every scan link that needed hold buffers was such a link. Each chain is
 # ordered again by leaf net: the leaves follow one another by the mean old
 # position of their flops, and the flops of a leaf keep their old order. The
-# last flop stays last, because the stitch chose it as an allowed end. Each
+# last flop stays last, because the stitch chose it as an allowed end. The
+# leaves under the ring segment's gate, which is clocked late on purpose, lead
+# their chains, so that links run from them into the rest and gain hold. Each
 # flop takes the QN of the one before it directly, and the buffers and
 # inverters that repair put on the old links are removed once they drive
 # nothing.
@@ -113,6 +116,19 @@ proc scan_loads {net} {
 }
 
 proc leaf_of {inst} { [[$inst findITerm CLK] getNet] getName }
+
+set late_leaves {}
+set open [list [[$shift_gate findITerm GCLK] getNet]]
+while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    dict set late_leaves [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend open [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
 
 set scan_chain_clock {}
 foreach {clock count} $scan_chains {
@@ -147,12 +163,13 @@ for {set chain 0} {$chain < [llength $scan_chain_clock]} {incr chain} {
     set keyed {}
     dict for {leaf members} $groups {
         set mean [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / double([llength $members])}]
-        if {$leaf eq [leaf_of $last]} { set mean 1e12 }
-        lappend keyed [list $mean [lmap entry $members {lindex $entry 1}]]
+        set rank [expr {[dict exists $late_leaves $leaf] ? 0 : 1}]
+        if {$leaf eq [leaf_of $last]} { set rank 2 }
+        lappend keyed [list $rank $mean [lmap entry $members {lindex $entry 1}]]
     }
     set new_order {}
-    foreach entry [lsort -real -index 0 $keyed] {
-        lappend new_order {*}[lindex $entry 1]
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend new_order {*}[lindex $entry 2]
     }
     lappend new_order $last
     foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {

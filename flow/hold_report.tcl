@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] open.tcl]
 
 set block [ord::get_db_block]
 
-proc is_buffer {master} { regexp {^(BUF|HB)} $master }
+# Repair may put inverter pairs on a link as well as buffers.
+proc is_buffer {master} { regexp {^(BUF|HB|INV|CKINV)} $master }
 
-# Loads reached from a net through buffers, as {pin inst} pairs
+# Loads reached from a net through buffers and inverters, as {pin inst} pairs
 proc loads_behind {net} {
     set found {}
     set open [list $net]
@@ -26,7 +27,7 @@ proc loads_behind {net} {
     return $found
 }
 
-# Cell that drives a net, through buffers
+# Cell that drives a net, through buffers and inverters
 proc source_behind {net} {
     while {$net ne "NULL"} {
         set driver ""
