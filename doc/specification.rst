@@ -783,6 +783,6 @@ The routed tree is held to these bounds at both corners:
      - 100 ps
      - the ring runs at 10 ns, so its skew matters for hold alone
 
-Routed, the tree gives 29.4 ps of ``clk`` skew over the registers and 345 ps
-of insertion at SS, with the SRAMs from 69.9 ps ahead of the mean register
-arrival to 32.1 ps behind it (run r08).
+Routed, the tree gives 31.7 ps of ``clk`` skew over the registers and 343 ps
+of insertion at SS, with the SRAMs from 68.2 ps ahead of the mean register
+arrival to 30.1 ps behind it (run r11).

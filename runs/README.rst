@@ -110,6 +110,15 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878, cells 26,820
+   * - `r11 <r11_review_fixes.rst>`_
+     - 83437f2
+     - review fixes; ``make signoff`` from a clean checkout: SIGNOFF PASS
+     - 0.0 (worst setup slack +31.8)
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - die 48,878, cells 26,808
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
