@@ -32,7 +32,7 @@ New checks in the bench
 Survivors and their answers
 ---------------------------
 
-The draw of r06 (seed 0), ``--only mutants --out build/signoff-mut-helper``:
+The draw of r06 (seed 0), ``--only mutants`` in an output folder of its own:
 27 of 30 caught (bar 26) and 19 of 20 in control logic (bar 14).
 
 .. list-table::
@@ -64,7 +64,7 @@ The draw of r06 (seed 0), ``--only mutants --out build/signoff-mut-helper``:
 
 One other draw, ``--only mutants --seed 1 --out build/signoff-mut-seed1``,
 on the bench before these checks: 27 of 30 and 17 of 20, survivors 21, 22,
-26, 93, 94 and 102. With the checks (``build/signoff-mut-helper-seed1``): 28
+26, 93, 94 and 102. With the checks, in a further folder of its own: 28
 of 30 and 18 of 20.
 
 .. list-table::
