@@ -1,5 +1,5 @@
 set views_corner $::env(VIEWS_CORNER)
-if {$views_corner ni {ss ff}} {
+if {$views_corner ni {ss ff tt}} {
     error "views: unknown corner $views_corner"
 }
 set views_dir $::env(VIEWS_DIR)

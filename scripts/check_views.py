@@ -2,6 +2,7 @@
 """Checks the hand-off views of a block against its netlist and the SDC's budget groups."""
 import argparse
 import csv
+import hashlib
 import re
 import sys
 from collections import Counter, defaultdict
@@ -387,6 +388,41 @@ def check_pin_order(label, rows, reference, lef):
         fail(f"{label}: rows are not sorted by side ({', '.join(SIDE_ORDER)}) and then position")
 
 
+def check_manifest(folder):
+    path = folder / "MANIFEST.csv"
+    text = read_text(path)
+    if text is None:
+        return
+    rows = list(csv.reader(text.splitlines()))
+    if not rows or rows[0] != ["file", "bytes", "sha256", "content", "commit", "run"]:
+        fail(f"{path.name}: header is {rows[0] if rows else 'missing'}")
+        return
+    listed = set()
+    for row in rows[1:]:
+        if len(row) != 6:
+            fail(f"{path.name}: line {row} has {len(row)} fields, not 6")
+            continue
+        name, size, sha, content, commit, run = row
+        listed.add(name)
+        target = folder / name
+        if not target.is_file():
+            fail(f"{path.name}: {name} is listed but not delivered")
+            continue
+        if int(size) != target.stat().st_size:
+            fail(f"{path.name}: {name} has {target.stat().st_size} bytes, the manifest says {size}")
+        if hashlib.sha256(target.read_bytes()).hexdigest() != sha:
+            fail(f"{path.name}: {name} does not match its digest")
+        if not content:
+            fail(f"{path.name}: {name} has no content description")
+        if not re.fullmatch(r"[0-9a-f]{40}", commit):
+            fail(f"{path.name}: {name} names commit '{commit}', not a clean commit")
+        if not re.fullmatch(r"r\d+", run):
+            fail(f"{path.name}: {name} names run '{run}', not a run record")
+    for target in sorted(folder.iterdir()):
+        if target.name != path.name and target.is_file() and target.name not in listed:
+            fail(f"{path.name}: {target.name} is delivered but not listed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="folder of the views")
@@ -394,6 +430,7 @@ def main():
     parser.add_argument("--corner", dest="corners", action="append", help="corner of a timing model; ss and ff unless given")
     parser.add_argument("--mode", default="func", help="mode of the timing models and of the SDC read for the groups")
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF, for the die")
+    parser.add_argument("--manifest", action="store_true", help="the folder is a hand-off package with MANIFEST.csv")
     args = parser.parse_args()
 
     args.corners = args.corners or ["ss", "ff"]
@@ -425,6 +462,9 @@ def main():
     rows = pin_order_view(folder / "pin_order.csv")
     if rows is not None:
         check_pin_order("pin_order.csv", rows, reference, lef)
+
+    if args.manifest:
+        check_manifest(folder)
 
     widths = buses(reference)
     print(f"check_views: {folder}, {len(reference)} port bits in {len(widths)} ports of {netlist.name}")
