@@ -9,7 +9,7 @@ VIEWS_THREADS := 4
 VIEWS_CPUS := 8-11
 VIEWS_DB ?= $(FLOW_DIR)/9_eco.odb
 VIEWS_SPEF ?= $(FINAL_SPEF)
-VIEWS_CORNERS := ss ff
+VIEWS_CORNERS := ss ff tt
 VIEWS_MODES := func shift
 
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv \
@@ -36,8 +36,8 @@ grep "^views:" $(VIEWS_DIR)/$(1).log; \
 echo "views: session $(1) ($(2), $(3)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: views views-check views-check-fails
-.NOTPARALLEL: views views-check views-check-fails
+.PHONY: views views-check views-check-fails small-frame-report handoff handoff-check handoff-check-fails
+.NOTPARALLEL: views views-check views-check-fails handoff
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -52,6 +52,9 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/$(TOP)_ss.lib &:
 
 $(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/inputs.sha
 	$(call run_views,ff,ff,func,lib,$@)
+
+$(VIEWS_DIR)/$(TOP)_tt.lib: $(VIEWS_DIR)/inputs.sha
+	$(call run_views,tt,tt,func,lib,$@)
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sha
 	$(call run_views,$*,ss,$*,sdc,$@)
@@ -98,3 +101,58 @@ views-check-fails: $(VIEW_FILES)
 	    grep -qF -- "$$expected" $(VIEWS_BAD_DIR)/check.log || { echo "check_views missed: $$expected"; exit 1; }; \
 	done < tests/cases/views_bad.expect
 	@echo "check_views refused the doctored views as expected"
+
+# SMALL FRAME (poppy)
+# The bench's small_frame run on the RTL: three 48 x 16 frames with random
+# gaps on the stream, random ready on the pixel port and random ready, valid
+# and latency on both read ports, bit-exact against the model's vectors.
+SMALL_FRAME_DIR = $(CHECKS_DIR)/small_frame
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+small-frame-report:
+	@mkdir -p $(SMALL_FRAME_DIR)
+	$(POPPY) --top arbutus_dsc_tb $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) +test=small_frame +seed=1 +period_ns=$(BENCH_PERIOD) \
+	    > $(SMALL_FRAME_DIR)/sim.log 2>&1 || { tail -n 20 $(SMALL_FRAME_DIR)/sim.log; exit 1; }
+	@grep -q "^BENCH PASS$$" $(SMALL_FRAME_DIR)/sim.log && ! grep -q "BENCH FAIL" $(SMALL_FRAME_DIR)/sim.log \
+	    || { echo "small frame: the bench did not pass"; tail -n 20 $(SMALL_FRAME_DIR)/sim.log; exit 1; }
+	@{ echo "# small configured frame, RTL of commit $$(git rev-parse --short HEAD), simulated by poppy"; \
+	   echo "# BENCH PASS: every pixel word, frame-store write and the final status equal the model's vectors"; \
+	   grep "^test \|^traffic: \|^[0-9]* frames of \|^frame [0-9]*: \|^FIGURE cycles \|^final status \|^BENCH PASS" $(SMALL_FRAME_DIR)/sim.log; } \
+	    > $(SMALL_FRAME_DIR)/small_frame.rpt
+	@cat $(SMALL_FRAME_DIR)/small_frame.rpt
+
+# HAND-OFF PACKAGE
+# The views, the small-frame report and the routed net report at both corners
+# in one folder with a manifest. HANDOFF_RUN names the run record behind them.
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?= unrecorded
+HANDOFF_FILES = $(VIEW_FILES) $(SMALL_FRAME_DIR)/small_frame.rpt $(REPORTS_DIR)/net_report_ss.rpt $(REPORTS_DIR)/net_report_ff.rpt
+HANDOFF_COMMIT = $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo -modified)
+
+handoff: $(VIEW_FILES)
+	$(MAKE) --no-print-directory small-frame-report
+	$(MAKE) --no-print-directory net-report
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --top $(TOP) --commit "$(HANDOFF_COMMIT)" --run $(HANDOFF_RUN)
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	@$(CHECK_VIEWS) --manifest $(HANDOFF_DIR) > $(HANDOFF_DIR)/../handoff_check.log 2>&1; status=$$?; \
+	    tail -n 3 $(HANDOFF_DIR)/../handoff_check.log; exit $$status
+
+# A doctored copy: one file changed after the manifest was written, one file
+# left out of it, and a run that names no record.
+HANDOFF_BAD_DIR := build/handoff_bad
+handoff-check-fails:
+	@rm -rf $(HANDOFF_BAD_DIR) && cp -r $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
+	@echo "# edited" >> $(HANDOFF_BAD_DIR)/small_frame.rpt
+	@sed -i -e '/^pin_order.csv,/d' -e 's/,r[0-9]*$$/,unrecorded/' $(HANDOFF_BAD_DIR)/MANIFEST.csv
+	@if $(CHECK_VIEWS) --manifest $(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/../handoff_bad_check.log 2>&1; then \
+	    echo "check_views passed the doctored package"; exit 1; fi
+	@grep "^check_views: FAIL" $(HANDOFF_BAD_DIR)/../handoff_bad_check.log
+	@while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $(HANDOFF_BAD_DIR)/../handoff_bad_check.log || { echo "check_views missed: $$expected"; exit 1; }; \
+	done < tests/cases/handoff_bad.expect
+	@echo "check_views refused the doctored package as expected"
