@@ -53,7 +53,7 @@ def main():
         sys.exit(1)
 
     with open(args.folder / "MANIFEST.csv", "w", newline="") as channel:
-        writer = csv.writer(channel)
+        writer = csv.writer(channel, lineterminator="\n")
         writer.writerow(HEADER)
         for name, text in contents.items():
             path = args.folder / name
