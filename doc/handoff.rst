@@ -1,0 +1,142 @@
+Arbutus-DSC hand-off notes
+==========================
+
+Arbutus-DSC decodes one eye's two DSC slices, corrects each pixel for demura
+and overdrive, and sends two pixels a cycle to the panel timing controller.
+It is one flat block, ``arbutus_dsc``, 312.66 x 156.33 um in ASAP7, with nine
+SRAM macros inside and its supply mesh on M8 and M9. These notes are for the
+chip integration team. The ports, registers and protocols are in the interface
+description, and the design in the specification.
+
+Delivered views
+---------------
+
+``make handoff`` builds every file below from a clean checkout into
+``build/handoff``, with ``MANIFEST.csv``, which gives each file's size, digest,
+the commit it was built from and the run record behind it. The layout is the
+routed and extracted database of the flow's last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - how it was built
+   * - ``arbutus_dsc.gds``
+     - layout
+     - the routed DEF with the kit's cell layouts merged in; the SRAMs are
+       the kit's empty abstracts
+   * - ``arbutus_dsc.lef``
+     - abstract
+     - written from the routed database: size, signal pins on M4 and M5,
+       supply pins on M9, and obstructions up to M9
+   * - ``arbutus_dsc.v``
+     - final netlist
+     - the routed netlist without fill and tap cells
+   * - ``arbutus_dsc.spef``
+     - parasitics
+     - extracted from the routed layout with the kit's rules
+   * - ``arbutus_dsc_ss.lib``, ``_ff.lib``, ``_tt.lib``
+     - timing models at SS (0.63 V, 100 C), FF and the typical corner at
+       which power is quoted
+     - one session a corner, mode ``func``, with the extracted parasitics and
+       the propagated clock tree, and without the SDC's input driving cell
+   * - ``arbutus_dsc_func.sdc``, ``_shift.sdc``
+     - constraints of each mode
+     - written from the block's SDC once the tree is built
+   * - ``pin_order.csv``
+     - pin order
+     - every port bit with its direction, side, layer and position
+   * - ``small_frame.rpt``
+     - the small configured frame
+     - see below
+   * - ``net_report_ss.rpt``, ``net_report_ff.rpt``
+     - the stall and shared-value nets
+     - see below
+
+We write each timing model in a session of its own, because with several
+corners loaded the fast model took the slow clock-to-output and would hide
+hold misses at the top.
+
+Clocks, modes and budgets
+-------------------------
+
+``clk`` runs at 1.06 GHz (943 ps at SS) and ``ring_clk`` at 100 MHz. They are
+asynchronous to each other. In ``func`` mode ``scan_en`` is low. In ``shift``
+mode ``scan_en`` is high, both clocks run at 100 MHz and every clock gate is
+open. The port budgets are those of the interface description's Ports table:
+stream 380 ps in and out, calibration 510 ps in and 470 ps out, frame store
+470 ps each way, pixel 340 ps out and 420 ps on ``pix_ready``, and 40% of the
+period on the ring and the scan ports. The uncertainty is 30 ps for setup and
+8 ps for hold, with 5% OCV. The block's clock insertion at SS is about 343 ps,
+which the timing models carry in their arcs.
+
+Fixed latencies
+---------------
+
+- The registered stall holds every pipeline register in the next cycle, so
+  the block sends at most one word after the timing controller drops
+  ``pix_ready``.
+- A decoded pixel reaches the output register in 10 cycles, against the
+  limit of 11 (specification, Pipeline and latency).
+
+Resets, commits and scan
+------------------------
+
+The rules that the chip must follow for resets, the commit of a configuration
+image and the fabric's read channels are in the interface description,
+Integration notes. In short, the host commits an image after every core reset,
+and the fabric's read channels are reset with the core.
+
+The 16 scan chains are connected on their own clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each chain
+   * - 0 to 10
+     - ``clk``
+     - 1,042 or 1,043
+   * - 11 to 15
+     - ``ring_clk``
+     - 950 or 951
+
+The chains invert, as the interface description's Scan section says, and the
+longest chain takes 1,043 shifts a pattern.
+
+The two reports
+---------------
+
+``small_frame.rpt`` is the bench's ``small_frame`` run on the RTL: three
+configured frames of 48 x 16 words in 4,016 cycles, with gaps on 30% of the
+stream cycles, ``pix_ready`` high on 70% of the cycles, ready and valid on 70%
+of the cycles on both read ports, and read latencies of 1 to 60 cycles. Every
+output word, frame-store write and the final status must equal the reference
+model's vectors. The sign-off's gate-level runs repeat it on the synthesized
+and the final netlist.
+
+``net_report_ss.rpt`` and ``net_report_ff.rpt`` give, for the stall register
+and its replicas, the tile weights and the overdrive table, the worst setup
+slack at SS or hold slack at FF, the worst transition and the deepest buffer
+chain, on the routed and extracted layout.
+
+What was checked, and what was not
+----------------------------------
+
+The block signs off in both modes at SS and FF with the sign-off command, and
+the run records in ``runs/`` give each figure. These limits apply:
+
+- The SRAMs have typical-only timing views, so every path through them is an
+  estimate at SS and FF. Their power is the specification's figure for each
+  macro, so the power and the static IR drop (1.46% on VDD) are estimates too.
+- The DRC deck ran on 103 of the die's 512 windows in each whole run, and the
+  SRAMs are black boxes in it.
+- LVS traces metal and vias only, because the kit has no LVS deck.
+- The rate control and the size prediction are the project's own forms
+  (specification, Coding profile). A host encoder must follow that profile,
+  and no stream from a DSC 1.2a encoder was tested.
+- Known weaknesses, from the README: the mutant survivors that were argued
+  rather than proved, the 1,962 hold buffers that remain, and the exact
+  two-cycle window of a ring reset against a commit, which no run forces.
