@@ -119,6 +119,16 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878, cells 26,808
+   * - `r12 <r12_release.rst>`_
+     - 6295e55
+     - release 1.0: ``make signoff`` under the release bars and ``make
+       handoff`` from a clean checkout: SIGNOFF PASS
+     - 0.0 (worst setup slack +31.8)
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - die 48,878, cells 26,808
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
