@@ -25,7 +25,10 @@ corners, and the views check with the typical-corner model.
 same checkout: the views (each timing model in a session of its own, at SS,
 FF and the typical corner), the small-frame report, the routed net report at
 both corners and ``MANIFEST.csv``, and the views check passed on the package
-with its manifest.
+with its manifest. In the working copy, ``make handoff-check-fails`` changed
+the small-frame report after the manifest was written, left the pin order out
+of the manifest and named no run record, and the check refused the package
+with each of the three faults.
 
 Small-frame report::
 
