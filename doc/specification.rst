@@ -271,6 +271,49 @@ every unit into an escape. Two rules keep the block running:
 A corrupt frame can therefore cost one frame of wrong pixels but never stops
 the block.
 
+Blanking after a stream error (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section describes ECO 1, which release 1.1 adds to the release 1.0
+design. Release 1.0 has no ``blank_on_error`` bit and behaves as above.
+
+With ``blank_on_error`` (register 0, bit 2) set, the wrong pixels of a corrupt
+frame are shown as black. With it clear, the block behaves exactly as release
+1.0.
+
+Groups are counted in raster order over the frame, from 0, and group g covers
+the same three pixels of each lane. Both lanes decode group g in the same
+cycle. The first blanked group of a frame is the first group g for which, in
+either lane:
+
+- a unit of group g is an escape, or
+- the funnels from which group g is decoded hold a bit of a substituted zero
+  word. Mux words are taken whole, so this is the group after the mux-word
+  request that first takes a bit of a substituted word, or group 0 when the
+  first three mux words of the slice do.
+
+From the first blanked group to the end of the frame, both pixels of every
+output word are sent as zero, and, when ``overdrive_en`` is set, written back
+to the frame store as zero. The next frame's overdrive therefore reads zero
+as the previous value there. ``pix_valid``, ``pix_sof``, ``pix_eol``, the
+number of words, the frame-store addresses, the status bits, both latencies
+and the group cadence do not change.
+
+The mark is taken in the decoder from the stream's data and travels down the
+pipeline with the pixels, held by the stall like them, so the first blanked
+group does not depend on stalls or backpressure. A frame cut short by the link
+is the usual case: every word after the last one delivered is substituted, so
+a lane's first substituted bit is bit ``64 n`` of its stream, where n is the
+number of words it received. A substituted word that no group takes sets
+``stream_error`` and blanks nothing, since no pixel depends on it. When a lane
+starves because the other rate buffer is full (a corrupt stream that breaks
+the drift bound), the substituted word stands in for one that arrived late, so
+its place depends on the arrival of words as well as on the data.
+
+The bit is applied with the rest of the image at a frame boundary, so a frame
+is either blanked from its first blanked group or not at all. The mark starts
+clear at each frame and after a core reset.
+
 Calibration
 -----------
 
@@ -484,7 +527,8 @@ Register map
      - limits
    * - 0
      - ``control``
-     - 0 ``demura_en``, 1 ``overdrive_en``
+     - 0 ``demura_en``, 1 ``overdrive_en``, 2 ``blank_on_error`` (release
+       1.1 only, ECO 1; reads as written and has no effect in release 1.0)
      -
    * - 1
      - ``slice_width``
