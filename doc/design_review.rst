@@ -170,10 +170,13 @@ Results
        commit. The ring segment's own reset also passes through two plain
        flops on ``ring_clk``, so the request stays up for at least one ring
        cycle after ``ring_rst_n`` falls.
-     - ``ring_reset_commit`` (a ring reset while the core takes the pending
-       image at the frame boundary; the frames after it must be bit-exact
-       with the new image). The two-cycle window itself is not forced by any
-       run.
+     - ``ring_reset_commit`` (a ring reset just after the core takes image B,
+       while its handshake is still open, then a second pass that commits
+       image A, shifts half the ring on and resets the ring so that the first
+       word of the pass is taken on the last ``clk`` edge before the request
+       drops. The core applies image A on the first of the two ``clk`` edges
+       in which it still sees the request, and the frames of the pass must be
+       bit-exact.)
    * - 16
      - The ring segment's flops are clocked about 24 ps after the rest of
        ``ring_clk`` at FF, and the chains of ``ring_clk`` mixed them with the
