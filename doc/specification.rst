@@ -279,18 +279,25 @@ design. Release 1.0 has no ``blank_on_error`` bit and behaves as above.
 
 With ``blank_on_error`` (register 0, bit 2) set, the wrong pixels of a corrupt
 frame are shown as black. With it clear, the block behaves exactly as release
-1.0.
+1.0. Bits 15:3 of register 0 must be written as zero, and a host written for
+release 1.0 must leave bit 2 clear, since release 1.0 ignores it.
 
 Groups are counted in raster order over the frame, from 0, and group g covers
 the same three pixels of each lane. Both lanes decode group g in the same
 cycle. The first blanked group of a frame is the first group g for which, in
 either lane:
 
-- a unit of group g is an escape, or
-- the funnels from which group g is decoded hold a bit of a substituted zero
-  word. Mux words are taken whole, so this is the group after the mux-word
-  request that first takes a bit of a substituted word, or group 0 when the
-  first three mux words of the slice do.
+- a unit of group g is an escape
+- the rate-control fullness was clamped to ``rc_model_size`` after group
+  g - 1
+- a Y, Co or Cg mux word taken after group g - 1 holds a bit of a substituted
+  zero word, or, for group 0, one of the first three mux words of the slice
+  does
+
+A padding word is dropped and feeds no funnel, so a padding word that holds
+substituted bits blanks nothing by itself. The next mux word for a funnel then
+holds substituted bits too, because every word after the first substituted
+one is substituted (below).
 
 From the first blanked group to the end of the frame, both pixels of every
 output word are sent as zero, and, when ``overdrive_en`` is set, written back
@@ -301,18 +308,28 @@ and the group cadence do not change.
 
 The mark is taken in the decoder from the stream's data and travels down the
 pipeline with the pixels, held by the stall like them, so the first blanked
-group does not depend on stalls or backpressure. A frame cut short by the link
-is the usual case: every word after the last one delivered is substituted, so
-a lane's first substituted bit is bit ``64 n`` of its stream, where n is the
-number of words it received. A substituted word that no group takes sets
-``stream_error`` and blanks nothing, since no pixel depends on it. When a lane
-starves because the other rate buffer is full (a corrupt stream that breaks
-the drift bound), the substituted word stands in for one that arrived late, so
-its place depends on the arrival of words as well as on the data.
+group does not depend on stalls or backpressure. The three events cover every
+way a corrupt stream reaches the output:
 
-The bit is applied with the rest of the image at a frame boundary, so a frame
-is either blanked from its first blanked group or not at all. The mark starts
-clear at each frame and after a core reset.
+- A frame cut short by the link is the usual case. A lane is given a zero word
+  only while it is held for want of data and the next frame's first word
+  waits, so every word of the lane after the last one delivered is
+  substituted, and none before it. Its first substituted bit is bit
+  ``64 n`` of the lane's stream, where n is the number of words the lane
+  received. A substituted word that no funnel takes sets ``stream_error`` and
+  blanks nothing, since no pixel depends on it.
+- A lane can only run dry while the other rate buffer is full when the drift
+  bound above is broken, and the bound holds while neither lane's fullness has
+  been clamped. The clamp therefore comes first, and blanking starts from the
+  stream's data before any word arrives late. A clamp alone does not set
+  ``stream_error``.
+
+The rate buffers, the read-ahead, the funnels and the mark are emptied when
+the next frame starts, so nothing of one frame reaches the next. The bit is
+applied with the rest of the image at a frame boundary, so a frame is either
+blanked from its first blanked group or not at all. A commit that changes only
+this bit still applies an image, so, as for any applied image, overdrive is
+off for the next frame and ``stream_error`` is cleared.
 
 Calibration
 -----------
