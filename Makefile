@@ -90,10 +90,34 @@ unit:
 
 FORCE:
 
+# ECO 1
+# The patch holds the RTL, bench, model and vector changes of the first ECO.
+# It is applied to a copy of the released sources under build/, and the
+# copy's design description is written with paths from the project's root.
+ECO_NAME := $(TOP)_eco1
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_DIR := build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SOURCES = design.json $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
+
+.PHONY: eco-tree
+$(ECO_DIR)/tree.sha: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py,eco1)
+
+$(ECO_DESIGN): $(ECO_DIR)/tree.sha
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_TREE) --out $@
+
+eco-tree: $(ECO_DESIGN)
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/reports.mk
 -include tools/views.mk
+-include tools/eco.mk
 
 # SLVT SHARE
 # Counts the cells of a netlist or DEF by threshold flavour. The failing cases

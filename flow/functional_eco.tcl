@@ -1,0 +1,632 @@
+set flow_input $::env(ECO_START)
+set timing_corners {ss SS ff FF}
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan_record.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set failures {}
+set prefix eco1_
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+define_process_corner -ext_model_index 0 X
+proc load_parasitics {name} {
+    global platform flow_dir timing_corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    foreach corner [dict keys $timing_corners] {
+        read_spef -corner $corner $flow_dir/$name.spef
+    }
+}
+
+# START STATE
+# Every cell and net of the released database, to count what the change adds,
+# removes, resizes and moves, and to hold the rest as it is.
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+source $::env(ECO_EDIT)
+
+# Fill comes out so that the new cells find free sites, and goes back at the end.
+remove_fillers
+global_route -start_incremental
+
+# NETS OF THE EDIT LIST
+set created_nets {}
+set touched {}
+set net_count 0
+
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+
+proc new_net {name} {
+    global block created_nets
+    if {![dict exists $created_nets $name]} {
+        dict set created_nets $name [odb::dbNet_create $block $name]
+    }
+    dict get $created_nets $name
+}
+
+# An input port is read behind its port buffer, where it has one.
+proc port_net {name} {
+    global block
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "eco: no port $name"
+    }
+    set net [$port getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Some released nets (scan enable, clock roots) are held against repair, and
+# open for the one new pin.
+proc connect_pin {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+proc reference_net {reference} {
+    global block prefix net_count
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            return [new_net $name]
+        }
+        port {
+            return [port_net $name]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no cell $name in the database"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net "${prefix}net_out_[incr net_count]"]
+                connect_pin $iterm $net
+            }
+            touch $net
+            return $net
+        }
+    }
+    error "eco: reference $reference not understood"
+}
+
+# NEW REGISTERS
+# Each takes the scan twin of its flop, as the scan swap gave the others.
+set new_flops {}
+foreach entry $eco_new_flops {
+    lassign $entry name master clock pins
+    if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
+        error "eco: new register $name is a $master, which has no scan twin"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+    dict set new_flops $name [list $inst $clock $pins]
+}
+
+# NEW GATES
+set new_gates {}
+foreach entry $eco_new_cells {
+    lassign $entry name master pins
+    dict set new_gates $name [odb::dbInst_create $block [$db findMaster $master] $name]
+}
+foreach entry $eco_new_cells {
+    lassign $entry name master pins
+    set inst [dict get $new_gates $name]
+    foreach {pin reference} $pins {
+        connect_pin [$inst findITerm $pin] [reference_net $reference]
+    }
+}
+dict for {name entry} $new_flops {
+    lassign $entry inst clock pins
+    foreach {pin reference} $pins {
+        connect_pin [$inst findITerm $pin] [reference_net $reference]
+    }
+}
+
+# CHANGED INPUTS
+# The net a changed input leaves is swept below if nothing else reads it.
+set left_nets {}
+foreach entry $eco_rewires {
+    lassign $entry target reference
+    lassign $target kind name pin
+    if {$kind eq "port"} {
+        set net [[$block findBTerm $name] getNet]
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        set buffer [[lindex $drivers 0] getInst]
+        if {[llength $drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "eco: output port $name is not driven by a port buffer"
+        }
+        set iterm [$buffer findITerm A]
+    } else {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $name in the database"
+        }
+        set iterm [$inst findITerm $pin]
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        touch $old
+        lappend left_nets $old
+    }
+    if {[lindex $reference 0] ne "open"} {
+        connect_pin $iterm [reference_net $reference]
+    }
+}
+
+# DEAD LOGIC
+# A gate whose outputs no longer drive anything goes, and so on back up its
+# inputs. Registers, macros and the tree are left alone.
+set removed_cells {}
+while {[llength $left_nets]} {
+    set net [lindex $left_nets 0]
+    set left_nets [lrange $left_nets 1 end]
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
+    }
+    if {$loads} continue
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master] || [string match clk* [$net getName]]} continue
+        set busy 0
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} {
+                foreach load [$other getITerms] {
+                    if {[$load isInputSignal]} { set busy 1 }
+                }
+                if {[llength [$other getBTerms]]} { set busy 1 }
+            }
+        }
+        if {$busy} continue
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && ![$other isSpecial] && [$iterm isInputSignal]} {
+                lappend left_nets $other
+                touch $other
+            }
+        }
+        lappend removed_cells [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [dict size $new_flops] registers and [dict size $new_gates] gates added, [llength $removed_cells] cells removed as dead"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells it connects to, found by a few
+# rounds over the new cells, and the legalizer then moves only new cells.
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set new_insts [concat [dict values $new_gates] [lmap entry [dict values $new_flops] {lindex $entry 0}]]
+set new_names {}
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+set core [$block getCoreArea]
+set guess [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set position {}
+foreach inst $new_insts {
+    dict set position [$inst getName] $guess
+}
+for {set round 0} {$round < 12} {incr round} {
+    foreach inst $new_insts {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst} continue
+                if {[dict exists $new_names [$peer getName]]} {
+                    lassign [dict get $position [$peer getName]] x y
+                } else {
+                    lassign [center $peer] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach port [$net getBTerms] {
+                set box [$port getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs]} {
+            dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                                   [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+}
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc hold_start_cells {status} {
+    global block start_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        if {$status eq "LOCKED"} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+        }
+    }
+}
+
+hold_start_cells LOCKED
+detailed_placement
+hold_start_cells PLACED
+
+set displacement {}
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    lappend displacement [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / 1000.0}]
+}
+puts [format "eco: new cells placed, largest move from their targets %.1f um" [tcl::mathfunc::max 0 {*}$displacement]]
+
+# CLOCKS OF THE NEW REGISTERS
+# Each new register joins the leaf net, under its own clock gate or port, whose
+# driver is nearest.
+proc clock_leaves {net} {
+    set leaves {}
+    set open [list $net]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
+                lappend open [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$flops} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
+dict for {name entry} $new_flops {
+    lassign $entry inst clock
+    set gate [$block findInst $clock]
+    if {$gate ne "NULL"} {
+        set root [[$gate findITerm GCLK] getNet]
+    } else {
+        set root [[$block findBTerm $clock] getNet]
+    }
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [clock_leaves $root] {
+        lassign [driver_center $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf under $clock for $name"
+    }
+    connect_pin [$inst findITerm CLK] $best
+    touch $best
+    puts [format "eco: %s on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# SCAN
+# The chains are traced from scan_in as the tree stage left them. Each new
+# register goes in front of the nearest register on its own leaf net, in a
+# chain that stays within the spread of the mean, and takes its scan enable.
+proc scan_load {net} {
+    set open [list $net]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend open [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc trace_chains {} {
+    global block scan_chain_clock
+    set chains {}
+    set chain_of {}
+    for {set chain 0} {$chain < [llength $scan_chain_clock]} {incr chain} {
+        set order {}
+        set inst [scan_load [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        while {$inst ne ""} {
+            lappend order $inst
+            dict set chain_of [$inst getName] $chain
+            set inst [scan_load [[$inst findITerm QN] getNet]]
+        }
+        dict set chains $chain [list [lindex $scan_chain_clock $chain] $order]
+    }
+    list $chains $chain_of
+}
+
+set scan_chain_clock {}
+foreach {clock count} $scan_chains {
+    lappend scan_chain_clock {*}[lrepeat $count $clock]
+}
+lassign [trace_chains] chains chain_of
+set lengths {}
+dict for {chain entry} $chains {
+    dict set lengths $chain [llength [lindex $entry 1]]
+}
+set flop_count [expr {[tcl::mathop::+ {*}[dict values $lengths]] + [dict size $new_flops]}]
+set longest_allowed [expr {int(floor((1.0 + $scan_chain_spread) * $flop_count / [llength $scan_chain_clock]))}]
+
+dict for {name entry} $new_flops {
+    set inst [lindex $entry 0]
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [center $inst] x y
+    set candidates {}
+    foreach iterm [$leaf getITerms] {
+        set peer [$iterm getInst]
+        if {[dict exists $chain_of [$peer getName]]} {
+            lassign [center $peer] peer_x peer_y
+            lappend candidates [list [expr {abs($peer_x - $x) + abs($peer_y - $y)}] $peer]
+        }
+    }
+    set next ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set peer [lindex $candidate 1]
+        set chain [dict get $chain_of [$peer getName]]
+        if {[dict get $lengths $chain] < $longest_allowed} {
+            set next $peer
+            break
+        }
+    }
+    if {$next eq ""} {
+        error "eco: no chain on the leaf of $name has room"
+    }
+    set chain [dict get $chain_of [$next getName]]
+    set si [$next findITerm SI]
+    set link [$si getNet]
+    $si disconnect
+    connect_pin [$inst findITerm SI] $link
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [new_net "${prefix}net_out_[incr net_count]"]
+        [$inst findITerm QN] connect $output
+    }
+    connect_pin $si $output
+    connect_pin [$inst findITerm SE] [[$next findITerm SE] getNet]
+    foreach net [list $link $output [[$next findITerm SE] getNet]] {
+        touch $net
+    }
+    dict incr lengths $chain
+    dict set chain_of $name $chain
+    puts "eco: $name joins chain $chain ahead of [$next getName]"
+}
+lassign [trace_chains] chains chain_of
+set traced 0
+dict for {chain entry} $chains {
+    incr traced [llength [lindex $entry 1]]
+}
+if {$traced != $flop_count} {
+    lappend failures "the chains hold $traced registers, not $flop_count"
+}
+write_chain_record $flow_dir/scan_chains.txt $chains eco
+
+# ROUTE THE CHANGED NETS
+# Every net on a new cell, and every net whose pins changed, loses its wires.
+proc reroute_touched {} {
+    global block touched new_names
+    foreach name [dict keys $new_names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+    set count 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+
+set rerouted [reroute_touched]
+puts "eco: $rerouted nets to route"
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/functional_eco_violations.rpt -verbose 1
+
+# REPAIR
+# Only the new logic may change: the released cells and nets are held, so
+# repair sizes and buffers the new cells and nets alone.
+load_parasitics functional_eco_routed
+puts "eco: routed with the new logic"
+report_worst_slack -max
+report_worst_slack -min
+set setup_margin 2
+set hold_margin 2
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $start_nets [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    hold_start_cells LOCKED
+    detailed_placement
+    hold_start_cells PLACED
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set new_names $name 1
+    }
+    incr rerouted [reroute_touched]
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/functional_eco_violations.rpt -verbose 1
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+# FILL AND SUPPLY
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+foreach net $supply_nets {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "supply net $net is not connected: $message"
+    }
+}
+
+# CHANGES AGAINST THE RELEASED DATABASE
+# Fill is counted apart, since it is taken out and put back around the new cells.
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set fill_changed 0
+set end_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set fill [string match FILLER* [[$inst getMaster] getName]]
+    dict set end_cells $name 1
+    if {![dict exists $start_cells $name]} {
+        if {$fill} { incr fill_changed } else { incr added }
+        continue
+    }
+    lassign [dict get $start_cells $name] location master
+    if {$fill || [string match FILLER* $master]} continue
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$location ne [$inst getLocation]} { incr moved }
+}
+dict for {name entry} $start_cells {
+    if {![dict exists $end_cells $name] && ![string match FILLER* [lindex $entry 1]]} {
+        incr removed
+    }
+}
+set report [open $flow_dir/functional_eco_changes.rpt w]
+puts $report "cells_added $added"
+puts $report "cells_removed $removed"
+puts $report "cells_resized $resized"
+puts $report "cells_moved $moved"
+puts $report "nets_rerouted $rerouted"
+puts $report "fill_replaced $fill_changed"
+foreach name $removed_cells {
+    puts $report "removed $name"
+}
+close $report
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again"
+
+# OUTPUTS
+write_db $flow_dir/functional_eco.odb
+write_def $flow_dir/final.def
+set physical_only {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $flow_dir/final.v
+
+# FINAL TIMING
+load_parasitics final
+report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 > $flow_dir/functional_eco_timing.rpt
+report_checks -path_delay min -scenes ff -sort_by_slack -group_path_count 20 -digits 1 >> $flow_dir/functional_eco_timing.rpt
+puts "eco: final"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+if {[llength $failures]} {
+    error "eco: [llength $failures] checks failed:\n  [join $failures "\n  "]"
+}

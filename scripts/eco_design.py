@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Writes the design description of a patched copy of the project, with its paths
+taken from the project's root, where sign-off runs."""
+import argparse
+import json
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tree", help="the patched copy, relative to the project's root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    tree = Path(args.tree)
+    design = json.loads((tree / "design.json").read_text())
+
+    def moved(path):
+        return str(tree / path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+    # The bench reads its vectors from the folder that +cases names.
+    cases = moved("tests/cases")
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+    for key in ("spec", "model"):
+        if design.get(key):
+            design[key] = moved(design[key])
+    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
