@@ -43,11 +43,11 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ECO_FLOW_DIR) FLOW_THREADS=$(P
     FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=$(SDC) SDC_MODE=flow ECO_START=$(ECO_START) ECO_EDIT=$(ECO_EDIT)
 
 $(ECO_FLOW_DIR)/functional_eco.sha: $(ECO_EDIT) $(ECO_START) FORCE
-	$(call content_stamp,$(ECO_EDIT) $(FLOW_DIR)/9_eco.sha $(FLOW_COMMON) flow/functional_eco.tcl,$(FLOW_KEY))
+	$(call content_stamp,$(ECO_EDIT) $(FLOW_DIR)/9_eco.sha $(FLOW_COMMON) tools/laypnr_eco_stage.tcl flow/functional_eco.tcl,$(FLOW_KEY))
 
 $(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_SPEF) $(ECO_CHAINS) &: $(ECO_FLOW_DIR)/functional_eco.sha
 	@mkdir -p $(ECO_FLOW_DIR)
-	$(ECO_ENV) FLOW_STAGE=functional_eco taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_stage.tcl \
+	$(ECO_ENV) taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) --no-guess -exit tools/laypnr_eco_stage.tcl \
 	    > $(ECO_FLOW_DIR)/functional_eco.log 2>&1 \
 	    || { rm -f $(ECO_DB) $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_SPEF); tail -n 40 $(ECO_FLOW_DIR)/functional_eco.log; exit 1; }
 	@grep -h "^eco:\|^wns\|^tns\|^worst slack\|^Design area\|The run ends" $(ECO_FLOW_DIR)/functional_eco.log | grep -v "eco: chain"

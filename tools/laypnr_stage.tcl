@@ -9,7 +9,7 @@ switch $::env(FLOW_STAGE) {
     cts - grt {
         check_run {placement power_grid clocked}
     }
-    drt - eco - functional_eco {
+    drt - eco {
         check_run {placement power_grid clocked routed route_violations}
     }
 }
