@@ -33,7 +33,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-timing equivalence early early-synth signoff ci-function check-vectors unit FORCE
+.PHONY: all synth synth-timing equivalence early early-synth signoff signoff-eco ci-function ci-eco-function check-vectors unit FORCE
 all: synth
 
 # SYNTHESIS
@@ -69,6 +69,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 ci-function:
@@ -106,8 +107,9 @@ $(ECO_DIR)/tree.sha: FORCE
 	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py,eco1)
 
 $(ECO_DESIGN): $(ECO_DIR)/tree.sha
-	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
+	@echo "copied $(words $(ECO_SOURCES)) released files to $(ECO_TREE)"
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(ECO_TREE) --out $@
 
@@ -139,3 +141,29 @@ vt-share-fails: $(VT_LAYOUT)
 	@echo "vt_share refused the lowered limit and the doctored netlist as expected"
 
 include tools/checks.mk
+
+# ECO LEVEL
+# The ECO level, built on the released database: the same command and the
+# same own checks on its final netlist and layout.
+ECO_CONFIG := signoff/$(ECO_NAME).toml
+ECO_SIGNOFF_OUT := build/signoff-eco1
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+
+signoff-eco: $(ECO_GDS) $(ECO_FINAL_NETLIST)
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) \
+	    SCAN_DIR=$(ECO_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(ECO_FINAL_NETLIST) || status=1; \
+	for check in eco-check-floorplan-final eco-four-state; do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in net-report clock-report; do \
+	    $(MAKE) --no-print-directory $$check ROUTED_DB=$(ECO_DB) ROUTED_SPEF=$(ECO_SPEF) REPORTS_DIR=$(ECO_DIR)/reports \
+	        || { echo "make signoff: $$check of the ECO failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The ECO level's lock, design and bench, on the patched copy.
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j 10 --only lock,design,bench --out build/signoff-eco1-function

@@ -449,7 +449,9 @@ low 16 bits in the first.
      - limit
    * - 0
      - ``control``
-     - 0 ``demura_en``, 1 ``overdrive_en``
+     - 0 ``demura_en``, 1 ``overdrive_en``, 2 ``blank_on_error`` (release
+       1.1, ECO 1; ignored by release 1.0). Bits 15:3 must be written as
+       zero.
      -
    * - 1
      - ``slice_width``
@@ -664,6 +666,21 @@ resource.
    * - calibration or frame-store responses after a core reset
      - None can be outstanding, because the fabric's read channels are reset
        with the core. The block does not filter a stray response.
+   * - stream error with ``blank_on_error`` set (release 1.1)
+     - Both pixels of every word from the first blanked group to the end of
+       the frame are sent as zero, and written to the frame store as zero when
+       ``overdrive_en`` is set. The first blanked group follows from the
+       stream's data (specification, Blanking after a stream error), never
+       from stalls or backpressure. ``pix_valid``, ``pix_sof``, ``pix_eol``,
+       the frame length and the status bits are as with the bit clear.
+   * - ``blank_on_error`` changed by a commit (release 1.1)
+     - The bit takes effect with the image at the next drained frame
+       boundary, so a frame is blanked under one setting from its first
+       group to its last. As for any applied image, overdrive is off for the
+       frame after the boundary and ``stream_error`` is cleared.
+   * - core reset in a blanked frame (release 1.1)
+     - The frame ends as for any core reset, and the mark is cleared. The
+       next frame runs under the image committed after the reset.
 
 Integration notes
 -----------------
