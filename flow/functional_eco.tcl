@@ -36,7 +36,13 @@ foreach inst [$block getInsts] {
 }
 set start_nets {}
 foreach net [$block getNets] {
-    dict set start_nets [$net getName] 1
+    dict set start_nets [$net getName] [$net isDoNotTouch]
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held_cells [$inst getName] 1
+    }
 }
 source $::env(ECO_EDIT)
 
@@ -173,7 +179,7 @@ foreach entry $eco_rewires {
     if {$old ne "NULL"} {
         $iterm disconnect
         touch $old
-        lappend left_nets $old
+        lappend left_nets [$old getName]
     }
     if {[lindex $reference 0] ne "open"} {
         connect_pin $iterm [reference_net $reference]
@@ -185,9 +191,9 @@ foreach entry $eco_rewires {
 # inputs. Registers, macros and the tree are left alone.
 set removed_cells {}
 while {[llength $left_nets]} {
-    set net [lindex $left_nets 0]
+    set net [$block findNet [lindex $left_nets 0]]
     set left_nets [lrange $left_nets 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set loads 0
     set drivers {}
     foreach iterm [$net getITerms] {
@@ -211,7 +217,7 @@ while {[llength $left_nets]} {
         foreach iterm [$inst getITerms] {
             set other [$iterm getNet]
             if {$other ne "NULL" && ![$other isSpecial] && [$iterm isInputSignal]} {
-                lappend left_nets $other
+                lappend left_nets [$other getName]
                 touch $other
             }
         }
@@ -298,6 +304,75 @@ proc hold_start_cells {status} {
 hold_start_cells LOCKED
 detailed_placement
 hold_start_cells PLACED
+
+# TAPS ON BUFFERED SIGNALS
+# The edit list joins a new gate to a register's own output net, which in the
+# released layout is often the root of a buffer tree (the core reset, the
+# stall). Each new input moves to the nearest net behind those buffers that
+# carries the same value, so the root keeps its load and its slew. Only the
+# released buffers count, so a new gate never taps its own output.
+proc same_signal {root} {
+    global start_cells
+    set found [list [list $root 0]]
+    set open $found
+    while {[llength $open]} {
+        lassign [lindex $open 0] net polarity
+        set open [lrange $open 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![dict exists $start_cells [[$iterm getInst] getName]]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV)x} $master]} continue
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            set entry [list $output [expr {$polarity ^ [string match INV* $master]}]]
+            lappend found $entry
+            lappend open $entry
+        }
+    }
+    lmap entry $found {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}
+}
+
+proc net_driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    return {}
+}
+
+set retapped 0
+set signal_nets {}
+foreach inst $new_insts {
+    lassign [center $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+        if {![dict exists $start_nets [$net getName]]} continue
+        if {![dict exists $signal_nets [$net getName]]} {
+            dict set signal_nets [$net getName] [same_signal $net]
+        }
+        set best $net
+        set best_distance 1e30
+        foreach candidate [dict get $signal_nets [$net getName]] {
+            set origin [net_driver_center $candidate]
+            if {$origin eq ""} continue
+            lassign $origin driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            connect_pin $iterm $best
+            touch $best
+            incr retapped
+        }
+    }
+}
+puts "eco: $retapped new inputs moved behind the buffers of their signal"
 
 set displacement {}
 foreach inst $new_insts {
@@ -504,14 +579,19 @@ detailed_route -output_drc $flow_dir/functional_eco_violations.rpt -verbose 1
 
 # REPAIR
 # Only the new logic may change: the released cells and nets are held, so
-# repair sizes and buffers the new cells and nets alone.
+# repair sizes and buffers the new cells and nets alone. The setup margin is
+# wider than the released ECO stage's 2 ps, because the copied logic (the
+# gearbox counts of the zero-word tracker) first lands on unsized gates and
+# its paths are new to sign-off.
 load_parasitics functional_eco_routed
 puts "eco: routed with the new logic"
 report_worst_slack -max
 report_worst_slack -min
-set setup_margin 2
+set setup_margin 10
 set hold_margin 2
 if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+    remove_fillers
+    hold_start_cells LOCKED
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
             $inst setDoNotTouch 1
@@ -522,7 +602,6 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
             $net setDoNotTouch 1
         }
     }
-    remove_fillers
     global_route -start_incremental
     set before {}
     foreach inst [$block getInsts] {
@@ -531,9 +610,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    hold_start_cells LOCKED
     detailed_placement
-    hold_start_cells PLACED
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -546,11 +623,13 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
     global_route -end_incremental
     detailed_route -output_drc $flow_dir/functional_eco_violations.rpt -verbose 1
     foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
+        $inst setDoNotTouch [dict exists $held_cells [$inst getName]]
     }
     foreach net [$block getNets] {
-        $net setDoNotTouch 0
+        set name [$net getName]
+        $net setDoNotTouch [expr {[dict exists $start_nets $name] && [dict get $start_nets $name]}]
     }
+    hold_start_cells PLACED
 }
 
 # FILL AND SUPPLY
