@@ -331,6 +331,50 @@ blanked from its first blanked group or not at all. A commit that changes only
 this bit still applies an image, so, as for any applied image, overdrive is
 off for the next frame and ``stream_error`` is cleared.
 
+The ECO adds 35 registers to the release 1.0 netlist and renames none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - reset
+     - purpose
+   * - ``u_config.update_image[2323]``
+     - ``ring_clk``, update gate
+     - none, like the rest of the update register
+     - bit 2 of register 0 at commit
+   * - ``u_config.active_image[2323]``
+     - ``clk``, active gate
+     - none
+     - the applied bit, at the top of the image so no other bit moves
+   * - ``ahead_zero[2:0]`` in each rate buffer
+     - ``clk``
+     - none, read only beside a valid read-ahead word
+     - which read-ahead words are substituted
+   * - ``zero_pending``, ``zero_start[3:0]`` in each demultiplexer
+     - ``clk``
+     - ``rst`` and frame start
+     - place of the first substituted chunk in the gearbox
+   * - ``clamped`` in each lane's rate control, ``frame_blank`` in each lane
+     - lane's pipeline gate
+     - cleared at the fill
+     - the events of the frame so far
+   * - ``residual_blank``, ``pre_blank``, ``recon_blank``, ``rec_blank``,
+       ``cc_blank``, ``blank2`` to ``blank4`` and ``out_blank`` of demura,
+       ``blank6`` to ``blank8`` and ``out_blank`` of overdrive, lane 0
+     - the pipeline gate of each stage
+     - none, held by the stall with the pixel beside them
+     - the mark, stage by stage
+
+Every new register is scanned. It joins the chain of the nearest register on
+its own clock leaf, so the chains keep their clocks. Release 1.1 scans 11,506 of
+its 11,508 flops in ``clk`` (chains of 1,042 to 1,059) and 4,755 of 4,757 in
+``ring_clk`` (five chains of 951), and the longest chain is 4.2% above the
+mean, inside the 5% of the chain targets. Only the lane's mark crosses between the
+lanes, and it is zeroed into the output and write-back data by gates in front
+of their registers, so the output budget and the latency table are unchanged.
+
 Calibration
 -----------
 
