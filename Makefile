@@ -33,7 +33,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-timing equivalence early early-synth signoff signoff-eco ci-function ci-eco-function check-vectors unit FORCE
+.PHONY: all synth synth-timing equivalence early early-synth signoff signoff-runs signoff-eco-checks eco-check-vectors ci-function ci-eco-function check-vectors unit FORCE
 all: synth
 
 # SYNTHESIS
@@ -61,15 +61,15 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
 FINAL_CHECKS := check-floorplan-final four-state net-report clock-report views-check
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(FINAL_NETLIST) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
 	exit $$status
 
 ci-function:
@@ -149,13 +149,31 @@ ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF_OUT := build/signoff-eco1
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
-signoff-eco: $(ECO_GDS) $(ECO_FINAL_NETLIST)
+# The two levels' runs go side by side on seven threads each, except when
+# they write the record, which they share.
+signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
+	@mkdir -p build
+	@if echo "$(SIGNOFF_RECORD)" | grep -q -- --record; then \
+	    status=0; \
+	    signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	    signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	    exit $$status; \
+	fi; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff_release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j 7 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	grep -h "^PASS\|^FAIL\|^N/A\|^ *fail \|^figures\|^SIGNOFF" build/signoff_release.log build/signoff_eco1.log; \
+	exit $$status
+
+# The own checks of the ECO level, on its final netlist and layout.
+signoff-eco-checks: $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) \
 	    SCAN_DIR=$(ECO_CHECKS_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(ECO_FINAL_NETLIST) || status=1; \
-	for check in eco-check-floorplan-final eco-four-state; do \
+	for check in eco-check-floorplan-final eco-four-state eco-check-vectors; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	for check in net-report clock-report; do \
@@ -163,6 +181,15 @@ signoff-eco: $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	        || { echo "make signoff: $$check of the ECO failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The patched copy's vectors are what its model writes, and its model tests pass.
+eco-check-vectors: $(ECO_DESIGN)
+	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model
+	rm -rf $(ECO_DIR)/vectors
+	cd $(ECO_TREE) && python3 model/make_cases.py --out ../vectors > ../vectors.log
+	for case in $(ECO_DIR)/vectors/*/; do diff -r $(ECO_TREE)/tests/cases/$$(basename $$case) $$case > /dev/null \
+	    || { echo "$(ECO_TREE)/tests/cases/$$(basename $$case) differs from the model"; exit 1; }; done
+	@echo "ECO vectors match the ECO model"
 
 # The ECO level's lock, design and bench, on the patched copy.
 ci-eco-function: $(ECO_DESIGN)

@@ -186,54 +186,9 @@ foreach entry $eco_rewires {
     }
 }
 
-# DEAD LOGIC
-# A gate whose outputs no longer drive anything goes, and so on back up its
-# inputs. Registers, macros and the tree are left alone.
-set removed_cells {}
-while {[llength $left_nets]} {
-    set net [$block findNet [lindex $left_nets 0]]
-    set left_nets [lrange $left_nets 1 end]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
-    }
-    if {$loads} continue
-    foreach inst $drivers {
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master] || [string match clk* [$net getName]]} continue
-        set busy 0
-        foreach iterm [$inst getITerms] {
-            set other [$iterm getNet]
-            if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} {
-                foreach load [$other getITerms] {
-                    if {[$load isInputSignal]} { set busy 1 }
-                }
-                if {[llength [$other getBTerms]]} { set busy 1 }
-            }
-        }
-        if {$busy} continue
-        foreach iterm [$inst getITerms] {
-            set other [$iterm getNet]
-            if {$other ne "NULL" && ![$other isSpecial] && [$iterm isInputSignal]} {
-                lappend left_nets [$other getName]
-                touch $other
-            }
-        }
-        lappend removed_cells [$inst getName]
-        odb::dbInst_destroy $inst
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-    }
-}
-puts "eco: [dict size $new_flops] registers and [dict size $new_gates] gates added, [llength $removed_cells] cells removed as dead"
-
-# PLACEMENT
-# Each new cell starts at the mean of the cells it connects to, found by a few
-# rounds over the new cells, and the legalizer then moves only new cells.
+# TARGET PLACES
+# Each new cell aims at the mean of the cells it connects to, found by a few
+# rounds over the new cells.
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -280,37 +235,15 @@ for {set round 0} {$round < 12} {incr round} {
         }
     }
 }
-foreach inst $new_insts {
-    lassign [dict get $position [$inst getName]] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-}
-
-proc hold_start_cells {status} {
-    global block start_cells
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_cells $name]} continue
-        if {$status eq "LOCKED"} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
-        }
-    }
-}
-
-hold_start_cells LOCKED
-detailed_placement
-hold_start_cells PLACED
 
 # TAPS ON BUFFERED SIGNALS
-# The edit list joins a new gate to a register's own output net, which in the
-# released layout is often the root of a buffer tree (the core reset, the
-# stall). Each new input moves to the nearest net behind those buffers that
-# carries the same value, so the root keeps its load and its slew. Only the
-# released buffers count, so a new gate never taps its own output.
+# The edit list joins a new gate to a register's or gate's own output net,
+# which in the released layout is often the root of a buffer tree (the core
+# reset, the stall, the write-back queue's enables). Each new input moves to
+# the nearest net behind those buffers that carries the same value, so the
+# root keeps its load and its slew. Only the released buffers count, so a new
+# gate never taps its own output. This comes before the dead logic goes, so
+# that the buffers of the gates that the new ones replace are used again.
 proc same_signal {root} {
     global start_cells
     set found [list [list $root 0]]
@@ -344,7 +277,7 @@ proc net_driver_center {net} {
 set retapped 0
 set signal_nets {}
 foreach inst $new_insts {
-    lassign [center $inst] x y
+    lassign [dict get $position [$inst getName]] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
@@ -373,6 +306,78 @@ foreach inst $new_insts {
     }
 }
 puts "eco: $retapped new inputs moved behind the buffers of their signal"
+
+# DEAD LOGIC
+# A gate whose outputs no longer drive anything goes, and so on back up its
+# inputs. Registers, macros and the tree are left alone.
+set removed_cells {}
+while {[llength $left_nets]} {
+    set net [$block findNet [lindex $left_nets 0]]
+    set left_nets [lrange $left_nets 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
+    }
+    if {$loads} continue
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master] || [string match clk* [$net getName]]} continue
+        set busy 0
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} {
+                foreach load [$other getITerms] {
+                    if {[$load isInputSignal]} { set busy 1 }
+                }
+                if {[llength [$other getBTerms]]} { set busy 1 }
+            }
+        }
+        if {$busy} continue
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && ![$other isSpecial] && [$iterm isInputSignal]} {
+                lappend left_nets [$other getName]
+                touch $other
+            }
+        }
+        lappend removed_cells [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [dict size $new_flops] registers and [dict size $new_gates] gates added, [llength $removed_cells] cells removed as dead"
+
+# PLACEMENT
+# The legalizer moves only the new cells, from their targets.
+foreach inst $new_insts {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc hold_start_cells {status} {
+    global block start_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        if {$status eq "LOCKED"} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+        }
+    }
+}
+
+hold_start_cells LOCKED
+detailed_placement
+hold_start_cells PLACED
 
 set displacement {}
 foreach inst $new_insts {
@@ -518,8 +523,26 @@ dict for {name entry} $new_flops {
             break
         }
     }
+
+    # Where the chains of its leaf are full, the nearest register of another
+    # leaf on the same clock, whose chain has room, takes it.
+    if {$next eq "" && [llength $candidates]} {
+        set clock [lindex [dict get $chains [dict get $chain_of [[lindex $candidates 0 1] getName]]] 0]
+        set others {}
+        dict for {chain entry} $chains {
+            lassign $entry chain_clock order
+            if {$chain_clock ne $clock || [dict get $lengths $chain] >= $longest_allowed} continue
+            foreach peer $order {
+                lassign [center $peer] peer_x peer_y
+                lappend others [list [expr {abs($peer_x - $x) + abs($peer_y - $y)}] $peer]
+            }
+        }
+        if {[llength $others]} {
+            set next [lindex [lsort -real -index 0 $others] 0 1]
+        }
+    }
     if {$next eq ""} {
-        error "eco: no chain on the leaf of $name has room"
+        error "eco: no chain on the clock of $name has room"
     }
     set chain [dict get $chain_of [$next getName]]
     set si [$next findITerm SI]
@@ -578,8 +601,9 @@ global_route -end_incremental
 detailed_route -output_drc $flow_dir/functional_eco_violations.rpt -verbose 1
 
 # REPAIR
-# Only the new logic may change: the released cells and nets are held, so
-# repair sizes and buffers the new cells and nets alone. The setup margin is
+# Only the new logic may change: the released cells are held, so repair sizes
+# the new cells alone, and buffers a released net only where new loads hang
+# on it. The setup margin is
 # wider than the released ECO stage's 2 ps, because the copied logic (the
 # gearbox counts of the zero-word tracker) first lands on unsized gates and
 # its paths are new to sign-off.
@@ -597,11 +621,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
             $inst setDoNotTouch 1
         }
     }
-    foreach net [$block getNets] {
-        if {[dict exists $start_nets [$net getName]]} {
-            $net setDoNotTouch 1
-        }
-    }
+
     global_route -start_incremental
     set before {}
     foreach inst [$block getInsts] {

@@ -27,9 +27,9 @@ def main():
     # The bench reads its vectors from the folder that +cases names.
     cases = moved("tests/cases")
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = moved(design[key])
+    # The specification describes both releases and is read from the project.
+    if design.get("model"):
+        design["model"] = moved(design["model"])
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 
 

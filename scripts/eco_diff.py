@@ -246,10 +246,25 @@ def main():
                      if sink[0] in old_registers or sink[0] == "port"
                      if old_sinks.get(sink) != key)
 
+    # GATES TO REUSE
+    # A net of the new netlist whose simulated values equal a released gate's
+    # output is taken from that gate, if the database still holds it. Values
+    # that are almost always 0 or 1 are not trusted to tell functions apart,
+    # so such logic is copied instead. The sign-off equivalence check proves
+    # the result either way.
+    rich = 16
+    reusable = {}
+    for net, value in old_keys.items():
+        driver = old.driver.get(net)
+        if not driver or driver[0] == "port" or old.sequential(driver[0]) or driver[0] not in database_cells:
+            continue
+        ones = bin(value).count("1")
+        if rich <= ones <= PATTERNS - rich:
+            reusable.setdefault(value, driver)
+
     # CONES
     # Each changed input takes a copy of the new logic down to ports, register
-    # outputs and macros. Gate and net names differ between the netlists, so no
-    # gate of the database is reused.
+    # outputs, macros and released gates of the same function.
     netref = {}
     new_cells = {}
     net_count = 0
@@ -262,26 +277,29 @@ def main():
         if driver is None:
             sys.exit(f"eco_diff: net {net} of the new netlist has no driver")
         if driver[0] == "port":
-            result = ["port", driver[1]]
-        elif new.sequential(driver[0]):
+            netref[net] = ["port", driver[1]]
+            return netref[net]
+        if new.sequential(driver[0]):
             name = base(driver[0])
-            result = ["pin", old_registers.get(name, new_registers[name]), driver[1]]
-        else:
+            netref[net] = ["pin", old_registers.get(name, new_registers[name]), driver[1]]
+            return netref[net]
+        if new_keys[net] in reusable:
+            netref[net] = ["pin", *reusable[new_keys[net]]]
+            return netref[net]
+        # Every output of a copied gate gets its net at once, so a gate with
+        # two outputs (a full adder) is copied once.
+        instance = driver[0]
+        master, connections = new.cells[instance]
+        outputs = [pin for pin in connections if lef[master].get(pin) == "OUTPUT"]
+        for pin in outputs:
             net_count += 1
-            result = ["new", f"{args.prefix}net_{net_count}"]
-            netref[net] = result
-            instance = driver[0]
-            master, connections = new.cells[instance]
-            pins = {}
-            for pin, other in connections.items():
-                if lef[master].get(pin) == "OUTPUT":
-                    pins[pin] = result if other == net else None
-                else:
-                    pins[pin] = reference(other)
-            new_cells[args.prefix + instance] = (master, pins)
-            return result
-        netref[net] = result
-        return result
+            netref[connections[pin]] = ["new", f"{args.prefix}net_{net_count}"]
+        pins = {pin: netref[connections[pin]] for pin in outputs}
+        for pin, other in connections.items():
+            if pin not in pins:
+                pins[pin] = reference(other)
+        new_cells[args.prefix + instance] = (master, pins)
+        return netref[net]
 
     rewires = []
     for sink in changed:
@@ -313,8 +331,26 @@ def main():
                 pins[pin] = reference(net)
         flops.append((instance, master, clock, pins))
 
-    # An output pin that nothing reads gets a net of its own only if the new
-    # netlist gives it loads.
+    # A copied gate's output that no copied gate, new register or changed
+    # input reads is left open.
+    read = set()
+    for master, pins in new_cells.values():
+        for pin, ref in pins.items():
+            if lef[master].get(pin) != "OUTPUT" and ref and ref[0] == "new":
+                read.add(ref[1])
+    for _, _, _, pins in flops:
+        for ref in pins.values():
+            if ref and ref[0] == "new":
+                read.add(ref[1])
+    for _, ref in rewires:
+        if ref[0] == "new":
+            read.add(ref[1])
+    for master, pins in new_cells.values():
+        for pin in list(pins):
+            ref = pins[pin]
+            if lef[master].get(pin) == "OUTPUT" and ref and ref[0] == "new" and ref[1] not in read:
+                pins[pin] = None
+
     def tcl_ref(ref):
         return "{" + " ".join(ref) + "}" if ref else "{}"
 

@@ -39,24 +39,12 @@ except = [
     "_083825_",
     "_084272_",
     "_084273_",
-    "_084429_",
-    "_084430_",
-    "_084431_",
-    "_084432_",
-    "_084433_",
-    "_084434_",
-    "_084435_",
-    "_084436_",
     "_084537_",
     "_084538_",
     "_085054_",
     "_085055_",
     "_086653_",
     "_086654_",
-    "_087030_",
-    "_087031_",
-    "_087032_",
-    "_087034_",
     "_087188_",
     "_087189_",
     "_087675_",
@@ -67,181 +55,14 @@ except = [
     "_089047_",
     "_089225_",
     "_089226_",
-    "_090069_",
-    "_090070_",
     "_090231_",
     "_090232_",
-    "_090723_",
     "_090931_",
     "_090932_",
-    "_091392_",
-    "_091393_",
-    "_091394_",
-    "_091395_",
-    "_091396_",
-    "_091397_",
-    "_091398_",
-    "_091399_",
-    "_091400_",
-    "_091401_",
-    "_091402_",
-    "_091403_",
-    "_091404_",
-    "_091405_",
-    "_091406_",
-    "_091407_",
-    "_091408_",
-    "_091409_",
-    "_091410_",
-    "_091411_",
-    "_091412_",
-    "_091413_",
-    "_091414_",
-    "_091415_",
-    "_091416_",
-    "_091417_",
-    "_091418_",
-    "_091419_",
-    "_091420_",
-    "_091421_",
-    "_091422_",
-    "_091423_",
-    "_091424_",
-    "_091425_",
-    "_091426_",
-    "_091427_",
-    "_091428_",
-    "_091429_",
-    "_091430_",
-    "_091431_",
-    "_091432_",
-    "_091433_",
-    "_091434_",
     "_091692_",
     "_091693_",
-    "_092831_",
-    "_092832_",
-    "_092833_",
-    "_092834_",
-    "_092835_",
-    "_092836_",
-    "_092837_",
-    "_092838_",
-    "_092839_",
-    "_092840_",
-    "_092841_",
-    "_092842_",
-    "_092843_",
-    "_092844_",
-    "_092845_",
-    "_092846_",
-    "_092847_",
-    "_092848_",
-    "_092849_",
-    "_092850_",
-    "_092851_",
-    "_092852_",
-    "_092853_",
-    "_092854_",
-    "_092855_",
-    "_092856_",
-    "_092857_",
-    "_092858_",
-    "_092859_",
-    "_092860_",
-    "_092861_",
-    "_092862_",
-    "_092863_",
-    "_092864_",
-    "_092865_",
-    "_092866_",
-    "_092867_",
-    "_092868_",
-    "_092869_",
-    "_092870_",
-    "_092871_",
-    "_092872_",
-    "_092873_",
-    "_092874_",
-    "_092875_",
-    "_092876_",
-    "_092877_",
-    "_092878_",
-    "_092879_",
-    "_092880_",
-    "_092881_",
-    "_092882_",
-    "_092883_",
-    "_092884_",
-    "_092885_",
-    "_092886_",
-    "_092887_",
-    "_092888_",
-    "_092889_",
-    "_092890_",
-    "_092891_",
-    "_092892_",
-    "_092893_",
-    "_092894_",
-    "_092895_",
-    "_092896_",
-    "_092897_",
-    "_092898_",
-    "_092899_",
-    "_092900_",
-    "_092901_",
-    "_092902_",
-    "_092903_",
-    "_092904_",
-    "_092905_",
-    "_092906_",
-    "_092907_",
-    "_092908_",
-    "_092909_",
-    "_092910_",
-    "_092911_",
-    "_092912_",
-    "_092913_",
-    "_092914_",
-    "_092915_",
-    "_092916_",
-    "_092917_",
-    "_092918_",
-    "_092919_",
-    "_092920_",
-    "_092921_",
-    "_092922_",
-    "_092923_",
-    "_092924_",
-    "_092925_",
-    "_092926_",
-    "_092927_",
-    "_092928_",
-    "_092929_",
-    "_092930_",
-    "_092931_",
-    "_092932_",
-    "_092933_",
-    "_092934_",
-    "_092935_",
-    "_092936_",
-    "_092937_",
-    "_092938_",
-    "_092939_",
-    "_092940_",
-    "_092941_",
-    "_092942_",
-    "_092943_",
-    "_092944_",
-    "_092945_",
-    "_092946_",
-    "_092947_",
     "_093081_",
     "_093082_",
-    "_093993_",
-    "_093994_",
-    "_093999_",
-    "_094001_",
     "_094059_",
     "_094060_",
     "_094348_",
@@ -258,74 +79,12 @@ except = [
     "_097027_",
     "_097125_",
     "_097126_",
-    "_098152_",
-    "_098153_",
-    "_098154_",
-    "_098155_",
-    "_098156_",
-    "_098157_",
-    "_098158_",
-    "_098159_",
-    "_098160_",
-    "_098161_",
-    "_098162_",
-    "_098163_",
-    "_098164_",
-    "_098165_",
-    "_098166_",
-    "_098167_",
-    "_098168_",
-    "_098169_",
-    "_098170_",
-    "_098171_",
-    "_098172_",
-    "_098173_",
-    "_098174_",
-    "_098175_",
-    "_098176_",
-    "_098177_",
-    "_098178_",
-    "_098179_",
-    "_098180_",
-    "_098181_",
-    "_098182_",
-    "_098183_",
-    "_098184_",
-    "_098185_",
-    "_098186_",
-    "_098187_",
-    "_098188_",
-    "_098189_",
-    "_098190_",
-    "_098191_",
-    "_098192_",
-    "_098193_",
-    "_098194_",
-    "_098195_",
-    "_098196_",
-    "_098197_",
-    "_098198_",
-    "_098199_",
-    "_098200_",
-    "_098201_",
-    "_098202_",
-    "_098203_",
-    "_098204_",
-    "_098205_",
-    "_098206_",
-    "_098207_",
-    "_098208_",
-    "_098219_",
     "_098223_",
     "_098224_",
     "_098430_",
     "_098431_",
     "_099095_",
     "_099096_",
-    "_102308_",
-    "_102309_",
-    "_116810_",
-    "_116811_",
     "_116812_",
     "_116813_",
     "_116814_",
@@ -337,8 +96,6 @@ except = [
     "_116820_",
     "_116821_",
     "_116822_",
-    "_116823_",
-    "_116824_",
     "_116825_",
     "_116826_",
     "_116827_",
@@ -351,8 +108,6 @@ except = [
     "_116834_",
     "_116835_",
     "_116836_",
-    "_116837_",
-    "_116838_",
     "_116839_",
     "_116840_",
     "_116841_",
@@ -365,8 +120,6 @@ except = [
     "_116848_",
     "_116849_",
     "_116850_",
-    "_116851_",
-    "_116852_",
     "_116853_",
     "_116854_",
     "_116855_",
@@ -588,19 +341,13 @@ except = [
     "rebuffer1607",
     "rebuffer1608",
     "rebuffer1609",
-    "rebuffer1610",
     "rebuffer1611",
     "rebuffer1612",
     "rebuffer1613",
     "rebuffer1614",
-    "rebuffer1615",
     "rebuffer1616",
     "rebuffer1617",
     "rebuffer1618",
-    "rebuffer5111",
-    "rebuffer5112",
-    "rebuffer5113",
-    "rebuffer5114",
 ]
 reason = "ECO 1 adds the blanking logic to the released layout, and removes only gates that the change leaves driving nothing"
 
@@ -676,12 +423,12 @@ from = ["u_config.update_image", "u_config.update_ok"]
 reason = "the update register changes only on an accepted commit and holds while the request is up, and the core loads it only behind the synchronized request"
 
 # ECO TARGETS
-# Set from the edit list before the run: 35 registers and 1,240 gates copied
-# from the patched netlist, up to a quarter more for repair, no released cell
-# moved, and about three nets for each new cell routed again.
+# Set from the edit list before the run: 57 registers and 642 gates from the
+# patched netlist, up to twice as many cells for repair, no released cell
+# moved, and about four nets for each new cell routed again.
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1400
 
 [[goal]]
 figure = "cells_moved"
@@ -689,4 +436,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4500
+max = 3000
+
+# FAULTS
+# The bench must see a blanking that starts one group late.
+[[fault]]
+patch = "eco/faults/blank_one_group_late.patch"
+fails = "bench"
