@@ -16,6 +16,11 @@ paths, and the ring segment's clock gate fed later. A review of that change,
 with the routed layout and its timing at hand, found cases 16 to 19. It read
 the layout's figures and ran static timing on the routed database.
 
+ECO 1 (release 1.1, blanking after a stream error) was reviewed in the same
+way by one reviewer from the requirements and the ECO's specification alone,
+before its RTL was final. That review found cases 20 to 25, worked by hand
+with one short script for the arithmetic of case 21.
+
 Testbench runs are named by their ``+test=`` plusarg. Flow runs are named by
 the figure they produce.
 
@@ -210,13 +215,73 @@ Results
      - low
      - The report follows inverters as well.
      - hold-buffer report (r11)
+   * - 20
+     - A lane coded at size 11 without escapes (480 x 8 slices,
+       ``rc_model_size`` 1,024) runs its fullness into the clamp, and the
+       other rate buffer fills until the lane is given zero words. The group
+       at which that happens moves by over 100 groups with backpressure, so
+       the first blanked group would depend on timing.
+     - high
+     - A clamp of the fullness at ``rc_model_size`` is a blanking event.
+       While neither lane has clamped, the drift bound holds and no lane can
+       run dry against a full partner, so blanking starts from the data
+       first. A clamp alone does not set ``stream_error``.
+     - ``small_frame`` (ECO phase: a clamp in slice 1 without an escape,
+       under backpressure, ``stream_error`` still clear)
+   * - 21
+     - A mid-grey 48 x 8 frame cut after word 15: the padding word taken
+       after group 9 is the first request to reach the cut, and the two
+       sentences of the first text blanked from group 10 or from group 49.
+     - medium
+     - Only Y, Co and Cg mux words count. A padding word feeds no funnel and
+       blanks nothing by itself.
+     - ``small_frame`` (ECO phase: a cut with a padding word first, blanked
+       from group 130 where counting padding gives 124)
+   * - 22
+     - Whether a substituted word that no group takes sets ``stream_error``
+       depended on when words are read ahead, which the text did not say.
+     - low
+     - Stated: a lane is given a zero word only while it is held for want of
+       data and the next frame's first word waits. This is release 1.0's
+       rule.
+     - ``escape`` (cut-short frames with a starved lane, before and in the
+       ECO phase)
+   * - 23
+     - The text named no added state: by the specification's own flop counts,
+       release 1.0 keeps no update or active flop for bit 2, and the chains,
+       gating and reset of the new flops were unstated.
+     - medium
+     - The specification lists the 57 added registers, their clocks and
+       resets, the ring-side copy without reset, and release 1.1's chain
+       figures. Only the mark crosses between the lanes, and it is zeroed in
+       front of the output and write-back registers.
+     - ECO stage (r14): every new register scanned, scan shift through all 16
+       chains of the ECO's netlist
+   * - 24
+     - Release 1.0 ignored unnamed bits, so a 1.0 host that wrote register 0
+       with bit 2 set turns blanking on in release 1.1.
+     - low
+     - Bits 15:3 must be written as zero, and 1.0 images must keep bit 2
+       clear. The model's images write it clear, and the released vectors
+       are unchanged.
+     - ``make check-vectors`` on both levels
+   * - 25
+     - The text did not say that the rate buffers, read-ahead, funnels and
+       zero-word flags are emptied at a frame start, on which the first
+       substituted bit depends.
+     - low
+     - Stated in the ECO's section. The flags clear with the gearbox at each
+       frame start.
+     - ``escape`` (ECO phase: a clean frame after each cut-short one)
 
 High marks a case that stops the block or corrupts its output in normal use.
 Medium marks a failure at a boundary or in sizing that the testbench or the
 flow catches early. We rated cases 9 and 10 low because they changed a
 placement and some figures but not the function, and case 14 low because it
 does not apply to this profile. Cases 16 to 19 cost buffers or text but no
-failing path, since the layout of r08 and r10 signed off.
+failing path, since the layout of r08 and r10 signed off. Case 20 is high
+because the bit's output could not be predicted, which the change exists to
+give.
 
 Confirmed
 ---------
