@@ -43,3 +43,26 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	touch $@
 
 equivalence: $(EQ_DIR)/passed
+
+# MUTANT PROOFS (gatesyn ref, eqcheck)
+# Each mutant of the table is written into a copy of the RTL and proved against
+# the synthesized netlist of the unmutated RTL, from reset. MUTANT_SELECT takes
+# an expectation of the table or a comma list of names such as s0-m9.
+MUTANT_DIR = $(shell mkdir -p build && readlink -f build)/mutant_proofs
+MUTANT_TABLE := tests/cases/mutant_proofs.csv
+MUTANT_SELECT ?= equal
+MUTANT_BUDGET_S ?= 1200
+
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs: $(SYNTH_NETLIST)
+	tclsh tools/mutant_proof.tcl $(MUTANT_DIR) $(MUTANT_TABLE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
+	    $(MUTANT_BUDGET_S) $(MUTANT_SELECT) $(RTL_FILES) -lib $(SS_LIBS)
+
+# The caught mutants of the table must each end as not equal.
+mutant-proofs-fails: $(SYNTH_NETLIST)
+	@if tclsh tools/mutant_proof.tcl $(MUTANT_DIR)/fails $(MUTANT_TABLE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages \
+	    $(MUTANT_BUDGET_S) differs $(RTL_FILES) -lib $(SS_LIBS); then \
+	    echo "mutant_proof passed mutants that change an output"; exit 1; fi
+	@awk -F, 'NR > 2 { count++ } NR > 2 && $$3 != "not equal" { print "mutant_proof gave " $$3 " for " $$1; bad = 1 } \
+	    END { if (count == 0) print "mutant_proof judged no mutant"; exit bad || count == 0 }' $(MUTANT_DIR)/fails/summary.csv
+	@echo "mutant_proof found the caught mutants not equal as expected"
