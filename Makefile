@@ -194,3 +194,19 @@ eco-check-vectors: $(ECO_DESIGN)
 # The ECO level's lock, design and bench, on the patched copy.
 ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -j 10 --only lock,design,bench --out build/signoff-eco1-function
+
+# HAND-OFF
+# Release 1.0's package, then the ECO's from its own layout, patched sources
+# and reports. HANDOFF_RUN names the run record behind both.
+ECO_BENCH = $$(python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["bench"]["files"]))')
+
+.PHONY: handoff handoff-eco
+handoff:
+	$(MAKE) --no-print-directory handoff-level
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-eco: $(ECO_DB) $(ECO_SPEF) $(ECO_GDS) $(ECO_DESIGN)
+	$(MAKE) --no-print-directory handoff-level VIEWS_DB=$(ECO_DB) VIEWS_SPEF=$(ECO_SPEF) VIEWS_NETLIST=$(ECO_FINAL_NETLIST) \
+	    VIEWS_GDS=$(ECO_GDS) VIEWS_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
+	    REPORTS_DIR=$(ECO_DIR)/reports SMALL_FRAME_DIR=$(ECO_DIR)/checks/small_frame \
+	    SMALL_FRAME_SOURCES="$(MODEL_FILES) $(ECO_RTL) $(ECO_BENCH)" SMALL_FRAME_ARGS=+cases=$(ECO_TREE)/tests/cases

@@ -331,7 +331,7 @@ blanked from its first blanked group or not at all. A commit that changes only
 this bit still applies an image, so, as for any applied image, overdrive is
 off for the next frame and ``stream_error`` is cleared.
 
-The ECO adds 35 registers to the release 1.0 netlist and renames none:
+The ECO adds 57 registers to the release 1.0 netlist and renames none:
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +352,10 @@ The ECO adds 35 registers to the release 1.0 netlist and renames none:
      - ``clk``
      - none, read only beside a valid read-ahead word
      - which read-ahead words are substituted
-   * - ``zero_pending``, ``zero_start[3:0]`` in each demultiplexer
+   * - ``zero_mask[15:0]`` in each demultiplexer
      - ``clk``
      - ``rst`` and frame start
-     - place of the first substituted chunk in the gearbox
+     - which gearbox chunks are substituted, shifted with the gearbox
    * - ``clamped`` in each lane's rate control, ``frame_blank`` in each lane
      - lane's pipeline gate
      - cleared at the fill
@@ -367,11 +367,11 @@ The ECO adds 35 registers to the release 1.0 netlist and renames none:
      - none, held by the stall with the pixel beside them
      - the mark, stage by stage
 
-Every new register is scanned. It joins the chain of the nearest register on
-its own clock leaf, so the chains keep their clocks. Release 1.1 scans 11,506 of
-its 11,508 flops in ``clk`` (chains of 1,042 to 1,059) and 4,755 of 4,757 in
-``ring_clk`` (five chains of 951), and the longest chain is 4.2% above the
-mean, inside the 5% of the chain targets. Only the lane's mark crosses between the
+Every new register is scanned, in a chain of its own clock, next to the
+nearest scanned register whose chain has room, so the chains of a clock still
+differ by one flop at most. Release 1.1 scans 11,528 of its 11,530 flops in
+``clk`` (11 chains of 1,048) and 4,755 of 4,757 in ``ring_clk`` (five chains
+of 951), and the longest chain is 3% above the mean. Only the lane's mark crosses between the
 lanes, and it is zeroed into the output and write-back data by gates in front
 of their registers, so the output budget and the latency table are unchanged.
 

@@ -452,8 +452,8 @@ dict for {name entry} $new_flops {
 
 # SCAN
 # The chains are traced from scan_in as the tree stage left them. Each new
-# register goes in front of the nearest register on its own leaf net, in a
-# chain that stays within the spread of the mean, and takes its scan enable.
+# register goes in front of the nearest register on its own leaf net whose
+# chain has room, and takes its scan enable.
 proc scan_load {net} {
     set open [list $net]
     while {[llength $open]} {
@@ -500,55 +500,104 @@ dict for {chain entry} $chains {
     dict set lengths $chain [llength [lindex $entry 1]]
 }
 set flop_count [expr {[tcl::mathop::+ {*}[dict values $lengths]] + [dict size $new_flops]}]
-set longest_allowed [expr {int(floor((1.0 + $scan_chain_spread) * $flop_count / [llength $scan_chain_clock]))}]
 
-dict for {name entry} $new_flops {
-    set inst [lindex $entry 0]
-    set leaf [[$inst findITerm CLK] getNet]
-    lassign [center $inst] x y
-    set candidates {}
-    foreach iterm [$leaf getITerms] {
+# Chains of one clock stay within a flop of each other, as the chain targets
+# require, so each chain takes a quota of the new registers of its clock.
+proc flop_clock {inst} {
+    global chains chain_of
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         set peer [$iterm getInst]
         if {[dict exists $chain_of [$peer getName]]} {
-            lassign [center $peer] peer_x peer_y
-            lappend candidates [list [expr {abs($peer_x - $x) + abs($peer_y - $y)}] $peer]
+            return [lindex [dict get $chains [dict get $chain_of [$peer getName]]] 0]
         }
     }
-    set next ""
-    foreach candidate [lsort -real -index 0 $candidates] {
-        set peer [lindex $candidate 1]
-        set chain [dict get $chain_of [$peer getName]]
-        if {[dict get $lengths $chain] < $longest_allowed} {
-            set next $peer
-            break
-        }
-    }
+    error "eco: no scanned register shares the clock leaf of [$inst getName]"
+}
 
-    # Where the chains of its leaf are full, the nearest register of another
-    # leaf on the same clock, whose chain has room, takes it.
-    if {$next eq "" && [llength $candidates]} {
-        set clock [lindex [dict get $chains [dict get $chain_of [[lindex $candidates 0 1] getName]]] 0]
-        set others {}
-        dict for {chain entry} $chains {
-            lassign $entry chain_clock order
-            if {$chain_clock ne $clock || [dict get $lengths $chain] >= $longest_allowed} continue
-            foreach peer $order {
-                lassign [center $peer] peer_x peer_y
-                lappend others [list [expr {abs($peer_x - $x) + abs($peer_y - $y)}] $peer]
+set new_by_clock {}
+dict for {name entry} $new_flops {
+    dict incr new_by_clock [flop_clock [lindex $entry 0]]
+}
+set quota {}
+foreach {clock count} $scan_chains {
+    set members {}
+    dict for {chain entry} $chains {
+        if {[lindex $entry 0] eq $clock} {
+            lappend members [list $chain [dict get $lengths $chain]]
+        }
+    }
+    set added [expr {[dict exists $new_by_clock $clock] ? [dict get $new_by_clock $clock] : 0}]
+    set total [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] + $added}]
+    set base [expr {$total / [llength $members]}]
+    set extra [expr {$total % [llength $members]}]
+    foreach member [lsort -integer -decreasing -index 1 $members] {
+        lassign $member chain length
+        set target [expr {$base + ($extra > 0 ? 1 : 0)}]
+        incr extra -1
+        if {$target < $length} {
+            error "eco: chain $chain already holds $length flops, over its share of $target"
+        }
+        dict set quota $chain [expr {$target - $length}]
+    }
+}
+
+# The pairs of a new register and a scanned register of its clock are taken
+# nearest first, each new register once, while the scanned one's chain has
+# room. A pair on the same clock leaf counts as 20 um nearer.
+set pairs {}
+dict for {name entry} $new_flops {
+    set inst [lindex $entry 0]
+    set clock [flop_clock $inst]
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [center $inst] x y
+    dict for {chain chain_entry} $chains {
+        lassign $chain_entry chain_clock order
+        if {$chain_clock ne $clock} continue
+        foreach peer $order {
+            lassign [center $peer] peer_x peer_y
+            set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+            if {[[$peer findITerm CLK] getNet] eq $leaf} {
+                set distance [expr {max(0, $distance - 20000)}]
             }
-        }
-        if {[llength $others]} {
-            set next [lindex [lsort -real -index 0 $others] 0 1]
+            lappend pairs [list $distance $name $peer]
         }
     }
-    if {$next eq ""} {
-        error "eco: no chain on the clock of $name has room"
-    }
+}
+set placed_flops {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance name next
+    if {[dict exists $placed_flops $name]} continue
     set chain [dict get $chain_of [$next getName]]
+    if {[dict get $quota $chain] == 0} continue
+    dict set placed_flops $name 1
+    set inst [lindex [dict get $new_flops $name] 0]
+
+    # The new register takes the link into the scanned one, and gives that
+    # register its own output. A long link gets a buffer beside its driver,
+    # so that a functional output does not drive the new wire.
     set si [$next findITerm SI]
     set link [$si getNet]
     $si disconnect
-    connect_pin [$inst findITerm SI] $link
+    set link_driver ""
+    foreach iterm [$link getITerms] {
+        if {[$iterm isOutputSignal]} { set link_driver [$iterm getInst] }
+    }
+    set scan_input $link
+    if {$link_driver ne ""} {
+        lassign [center $link_driver] driver_x driver_y
+        lassign [center $inst] x y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > 10000} {
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${prefix}scan_buffer_[incr net_count]"]
+            connect_pin [$buffer findITerm A] $link
+            set scan_input [new_net "${prefix}scan_net_$net_count"]
+            [$buffer findITerm Y] connect $scan_input
+            $buffer setLocation $driver_x $driver_y
+            $buffer setPlacementStatus PLACED
+            lappend new_insts $buffer
+            dict set new_names [$buffer getName] 1
+        }
+    }
+    connect_pin [$inst findITerm SI] $scan_input
     set output [[$inst findITerm QN] getNet]
     if {$output eq "NULL"} {
         set output [new_net "${prefix}net_out_[incr net_count]"]
@@ -556,12 +605,16 @@ dict for {name entry} $new_flops {
     }
     connect_pin $si $output
     connect_pin [$inst findITerm SE] [[$next findITerm SE] getNet]
-    foreach net [list $link $output [[$next findITerm SE] getNet]] {
+    foreach net [list $link $scan_input $output [[$next findITerm SE] getNet]] {
         touch $net
     }
+    dict incr quota $chain -1
     dict incr lengths $chain
     dict set chain_of $name $chain
-    puts "eco: $name joins chain $chain ahead of [$next getName]"
+    puts [format "eco: %s joins chain %d ahead of %s, %.1f um away" $name $chain [$next getName] [expr {$distance / 1000.0}]]
+}
+if {[dict size $placed_flops] != [dict size $new_flops]} {
+    error "eco: [expr {[dict size $new_flops] - [dict size $placed_flops]}] new registers found no chain with room"
 }
 lassign [trace_chains] chains chain_of
 set traced 0
@@ -572,6 +625,11 @@ if {$traced != $flop_count} {
     lappend failures "the chains hold $traced registers, not $flop_count"
 }
 write_chain_record $flow_dir/scan_chains.txt $chains eco
+
+# The link buffers are legalized like the other new cells.
+hold_start_cells LOCKED
+detailed_placement
+hold_start_cells PLACED
 
 # ROUTE THE CHANGED NETS
 # Every net on a new cell, and every net whose pins changed, loses its wires.
