@@ -200,7 +200,7 @@ ci-eco-function: $(ECO_DESIGN)
 # and reports. HANDOFF_RUN names the run record behind both.
 ECO_BENCH = $$(python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["bench"]["files"]))')
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco eco-picture
 handoff:
 	$(MAKE) --no-print-directory handoff-level
 	$(MAKE) --no-print-directory handoff-eco
@@ -210,3 +210,10 @@ handoff-eco: $(ECO_DB) $(ECO_SPEF) $(ECO_GDS) $(ECO_DESIGN)
 	    VIEWS_GDS=$(ECO_GDS) VIEWS_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
 	    REPORTS_DIR=$(ECO_DIR)/reports SMALL_FRAME_DIR=$(ECO_DIR)/checks/small_frame \
 	    SMALL_FRAME_SOURCES="$(MODEL_FILES) $(ECO_RTL) $(ECO_BENCH)" SMALL_FRAME_ARGS=+cases=$(ECO_TREE)/tests/cases
+
+# The ECO's new cells over the released layout.
+eco-picture: $(ECO_DEF) flow/eco_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads 4 -exit flow/eco_picture.tcl > $(ECO_FLOW_DIR)/eco_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW_DIR)/eco_picture.log; exit 1; }
+	@echo "picture: $(ECO_FLOW_DIR)/eco_change.png"
