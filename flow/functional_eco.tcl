@@ -307,6 +307,43 @@ foreach inst $new_insts {
 }
 puts "eco: $retapped new inputs moved behind the buffers of their signal"
 
+# A released net that still takes four or more new inputs gives them a buffer
+# of their own, placed among them, so that its released loads keep their
+# timing and repair can size the new buffer.
+set shared_buffers 0
+set new_loads {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+        if {![dict exists $start_nets [$net getName]]} continue
+        dict lappend new_loads [$net getName] $iterm
+    }
+}
+dict for {name iterms} $new_loads {
+    if {[llength $iterms] < 4} continue
+    set net [$block findNet $name]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}load_buffer_[incr net_count]"]
+    set output [new_net "${prefix}load_net_$net_count"]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [dict get $position [[$iterm getInst] getName]] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    connect_pin [$buffer findITerm A] $net
+    [$buffer findITerm Y] connect $output
+    dict set position [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lappend new_insts $buffer
+    dict set new_names [$buffer getName] 1
+    touch $net
+    incr shared_buffers
+}
+puts "eco: $shared_buffers released nets give their new inputs a buffer"
+
 # DEAD LOGIC
 # A gate whose outputs no longer drive anything goes, and so on back up its
 # inputs. Registers, macros and the tree are left alone.

@@ -159,6 +159,10 @@ MASK = (1 << PATTERNS) - 1
 
 
 def leaf_value(*names):
+    # Scan is off in functional mode, and the database has it where the
+    # synthesized netlists have not.
+    if names == ("port", "scan_en"):
+        return 0
     generator = random.Random("/".join(names))
     return generator.getrandbits(PATTERNS)
 
@@ -192,6 +196,28 @@ def signatures(netlist, functions):
     return values
 
 
+def depths(netlist):
+    """Gates from the nearest register or port to each net, by the longest path."""
+    levels = {}
+
+    def level(net):
+        if net in levels:
+            return levels[net]
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port" or netlist.sequential(driver[0]):
+            result = 0
+        else:
+            master, connections = netlist.cells[driver[0]]
+            inputs = [other for pin, other in connections.items() if netlist.lef[master].get(pin) != "OUTPUT"]
+            result = 1 + max([level(other) for other in inputs], default=0)
+        levels[net] = result
+        return result
+
+    for net in list(netlist.driver):
+        level(net)
+    return levels
+
+
 def sinks(netlist, values):
     """Value of every register, macro and output-port input."""
     result = {}
@@ -222,9 +248,8 @@ def main():
     lef = read_lef_pins(args.lef)
     old = Netlist(args.old, lef)
     new = Netlist(args.new, lef)
-    database_cells = set()
-    for match in re.finditer(r"^\s*\w+\s+" + NAME + r"\s*\(", Path(args.database).read_text(), re.M):
-        database_cells.add(clean(match.group(1)))
+    database = Netlist(args.database, lef)
+    database_cells = set(database.cells)
 
     if set(old.ports) != set(new.ports):
         sys.exit("eco_diff: the ports differ: " + " ".join(sorted(set(old.ports) ^ set(new.ports))))
@@ -232,6 +257,7 @@ def main():
     functions = read_functions(args.liberty)
     old_keys = signatures(old, functions)
     new_keys = signatures(new, functions)
+    database_keys = signatures(database, functions)
     old_sinks = sinks(old, old_keys)
     new_sinks = sinks(new, new_keys)
 
@@ -248,19 +274,31 @@ def main():
 
     # GATES TO REUSE
     # A net of the new netlist whose simulated values equal a released gate's
-    # output is taken from that gate, if the database still holds it. Values
-    # that are almost always 0 or 1 are not trusted to tell functions apart,
-    # so such logic is copied instead. The sign-off equivalence check proves
-    # the result either way.
+    # output is taken from that gate, where the database's gate of that name
+    # still gives the same values. Repair in the layout flow can rewire a gate
+    # behind an inverter and keep its name, so the name alone is not trusted.
+    # Values that are almost always 0 or 1 are not trusted to tell functions
+    # apart, so such logic is copied instead. The sign-off equivalence check
+    # proves the result either way.
+    # Of several such gates the one with the fewest gates ahead of it in the
+    # database is taken, and only if it is no deeper than the new netlist's
+    # own logic by more than a gate; deeper logic is copied instead.
     rich = 16
+    database_levels = depths(database)
+    new_levels = depths(new)
     reusable = {}
     for net, value in old_keys.items():
         driver = old.driver.get(net)
         if not driver or driver[0] == "port" or old.sequential(driver[0]) or driver[0] not in database_cells:
             continue
+        database_net = database.cells[driver[0]][1].get(driver[1])
+        if database_net is None or database_keys.get(database_net) != value:
+            continue
         ones = bin(value).count("1")
         if rich <= ones <= PATTERNS - rich:
-            reusable.setdefault(value, driver)
+            level = database_levels[database_net]
+            if value not in reusable or level < reusable[value][0]:
+                reusable[value] = (level, driver)
 
     # CONES
     # Each changed input takes a copy of the new logic down to ports, register
@@ -283,8 +321,8 @@ def main():
             name = base(driver[0])
             netref[net] = ["pin", old_registers.get(name, new_registers[name]), driver[1]]
             return netref[net]
-        if new_keys[net] in reusable:
-            netref[net] = ["pin", *reusable[new_keys[net]]]
+        if new_keys[net] in reusable and reusable[new_keys[net]][0] <= new_levels[net] + 1:
+            netref[net] = ["pin", *reusable[new_keys[net]][1]]
             return netref[net]
         # Every output of a copied gate gets its net at once, so a gate with
         # two outputs (a full adder) is copied once.

@@ -63,6 +63,10 @@ except = [
     "_091693_",
     "_093081_",
     "_093082_",
+    "_093993_",
+    "_093994_",
+    "_093999_",
+    "_094001_",
     "_094059_",
     "_094060_",
     "_094348_",
@@ -79,12 +83,14 @@ except = [
     "_097027_",
     "_097125_",
     "_097126_",
+    "_098219_",
     "_098223_",
     "_098224_",
     "_098430_",
     "_098431_",
     "_099095_",
     "_099096_",
+    "_116811_",
     "_116812_",
     "_116813_",
     "_116814_",
@@ -96,6 +102,7 @@ except = [
     "_116820_",
     "_116821_",
     "_116822_",
+    "_116824_",
     "_116825_",
     "_116826_",
     "_116827_",
@@ -108,6 +115,7 @@ except = [
     "_116834_",
     "_116835_",
     "_116836_",
+    "_116838_",
     "_116839_",
     "_116840_",
     "_116841_",
@@ -120,6 +128,8 @@ except = [
     "_116848_",
     "_116849_",
     "_116850_",
+    "_116851_",
+    "_116852_",
     "_116853_",
     "_116854_",
     "_116855_",
@@ -341,13 +351,19 @@ except = [
     "rebuffer1607",
     "rebuffer1608",
     "rebuffer1609",
+    "rebuffer1610",
     "rebuffer1611",
     "rebuffer1612",
     "rebuffer1613",
     "rebuffer1614",
+    "rebuffer1615",
     "rebuffer1616",
     "rebuffer1617",
     "rebuffer1618",
+    "rebuffer5111",
+    "rebuffer5112",
+    "rebuffer5113",
+    "rebuffer5114",
 ]
 reason = "ECO 1 adds the blanking logic to the released layout, and removes only gates that the change leaves driving nothing"
 
