@@ -670,8 +670,9 @@ hold_start_cells PLACED
 
 # ROUTE THE CHANGED NETS
 # Every net on a new cell, and every net whose pins changed, loses its wires.
+set rerouted_names {}
 proc reroute_touched {} {
-    global block touched new_names
+    global block touched new_names rerouted_names
     foreach name [dict keys $new_names] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
@@ -685,6 +686,7 @@ proc reroute_touched {} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        dict set rerouted_names $name 1
         incr count
     }
     return $count
@@ -706,9 +708,15 @@ load_parasitics functional_eco_routed
 puts "eco: routed with the new logic"
 report_worst_slack -max
 report_worst_slack -min
+# The extraction above drops the router's patches from the nets it has just
+# routed, so those nets are routed again below, repaired or not. The hold
+# margin is that of the released global-route stage, since sign-off found a
+# new scan link 0.7 ps short with 2 ps.
 set setup_margin 10
-set hold_margin 2
-if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+set hold_margin 4
+set first_round $touched
+if {1} {
+    set repair [expr {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin}]
     remove_fillers
     hold_start_cells LOCKED
     foreach inst [$block getInsts] {
@@ -722,11 +730,18 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
+    if {$repair} {
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+    }
     set touched {}
+    dict for {name net} $first_round {
+        if {[$block findNet $name] ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
@@ -789,13 +804,13 @@ puts $report "cells_added $added"
 puts $report "cells_removed $removed"
 puts $report "cells_resized $resized"
 puts $report "cells_moved $moved"
-puts $report "nets_rerouted $rerouted"
+puts $report "nets_rerouted [dict size $rerouted_names]"
 puts $report "fill_replaced $fill_changed"
 foreach name $removed_cells {
     puts $report "removed $name"
 }
 close $report
-puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again"
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, [dict size $rerouted_names] nets routed again"
 
 # OUTPUTS
 write_db $flow_dir/functional_eco.odb
