@@ -94,6 +94,21 @@ proc connect_pin {iterm net} {
     $net setDoNotTouch $held
 }
 
+# The database keeps the brackets of register names escaped, as the netlist
+# reader wrote them, and a new register is named the same way.
+proc database_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\ {}} $name]
+}
+
+proc find_cell {name} {
+    global block
+    set inst [$block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
 proc reference_net {reference} {
     global block prefix net_count
     lassign $reference kind name pin
@@ -105,7 +120,7 @@ proc reference_net {reference} {
             return [port_net $name]
         }
         pin {
-            set inst [$block findInst $name]
+            set inst [find_cell $name]
             if {$inst eq "NULL"} {
                 error "eco: no cell $name in the database"
             }
@@ -130,7 +145,7 @@ foreach entry $eco_new_flops {
     if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
         error "eco: new register $name is a $master, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] [database_name $name]]
     dict set new_flops $name [list $inst $clock $pins]
 }
 
@@ -169,7 +184,7 @@ foreach entry $eco_rewires {
         }
         set iterm [$buffer findITerm A]
     } else {
-        set inst [$block findInst $name]
+        set inst [find_cell $name]
         if {$inst eq "NULL"} {
             error "eco: no cell $name in the database"
         }
@@ -462,7 +477,7 @@ proc driver_center {net} {
 
 dict for {name entry} $new_flops {
     lassign $entry inst clock
-    set gate [$block findInst $clock]
+    set gate [find_cell $clock]
     if {$gate ne "NULL"} {
         set root [[$gate findITerm GCLK] getNet]
     } else {
