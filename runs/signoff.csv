@@ -15,3 +15,19 @@ arbutus_dsc,setup_slack_ns,0.031767
 arbutus_dsc,synth_cells,75233
 arbutus_dsc,timed_endpoints,68126
 arbutus_dsc,wire_length_um,524343
+arbutus_dsc_eco1,bench_cycles,12585
+arbutus_dsc_eco1,bench_first_word_latency,23
+arbutus_dsc_eco1,bench_pixels_per_cycle,2
+arbutus_dsc_eco1,cell_area_um2,12708.8
+arbutus_dsc_eco1,core_area_um2,47869.8
+arbutus_dsc_eco1,die_area_um2,48878.1
+arbutus_dsc_eco1,excepted_endpoints,9348
+arbutus_dsc_eco1,exceptions,9
+arbutus_dsc_eco1,hold_slack_ns,0.008487
+arbutus_dsc_eco1,max_delays_ns,10.943
+arbutus_dsc_eco1,period_ns,0.943
+arbutus_dsc_eco1,power_mw,66.1889
+arbutus_dsc_eco1,setup_slack_ns,0.02105
+arbutus_dsc_eco1,synth_cells,81759
+arbutus_dsc_eco1,timed_endpoints,68354
+arbutus_dsc_eco1,wire_length_um,578929
