@@ -4,11 +4,14 @@
 # misses at the top. The SDC of each mode gets a session too, since the model's
 # sessions read the constraints without the inputs' driving cell. Sessions run
 # one after another to spare memory.
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_THREADS := 4
 VIEWS_CPUS := 8-11
 VIEWS_DB ?= $(FLOW_DIR)/9_eco.odb
 VIEWS_SPEF ?= $(FINAL_SPEF)
+VIEWS_NETLIST ?= $(FINAL_NETLIST)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_CORNERS := ss ff tt
 VIEWS_MODES := func shift
 
@@ -36,8 +39,8 @@ grep "^views:" $(VIEWS_DIR)/$(1).log; \
 echo "views: session $(1) ($(2), $(3)) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: views views-check views-check-fails small-frame-report handoff handoff-check handoff-check-fails
-.NOTPARALLEL: views views-check views-check-fails handoff
+.PHONY: views views-check views-check-fails small-frame-report handoff-level handoff-check handoff-check-fails
+.NOTPARALLEL: views views-check views-check-fails handoff-level
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -60,20 +63,20 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sha
 	$(call run_views,$*,ss,$*,sdc,$@)
 
 # COPIES
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF)
+$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_SPEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # CHECK
-CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(FINAL_DEF) $(addprefix --corner ,$(VIEWS_CORNERS))
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(VIEWS_DEF) $(addprefix --corner ,$(VIEWS_CORNERS))
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-check: $(VIEW_FILES)
@@ -106,13 +109,15 @@ views-check-fails: $(VIEW_FILES)
 # The bench's small_frame run on the RTL: three 48 x 16 frames with random
 # gaps on the stream, random ready on the pixel port and random ready, valid
 # and latency on both read ports, bit-exact against the model's vectors.
-SMALL_FRAME_DIR = $(CHECKS_DIR)/small_frame
+SMALL_FRAME_DIR ?= $(CHECKS_DIR)/small_frame
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SMALL_FRAME_SOURCES ?= $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES)
+SMALL_FRAME_ARGS ?=
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 small-frame-report:
 	@mkdir -p $(SMALL_FRAME_DIR)
-	$(POPPY) --top arbutus_dsc_tb $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) +test=small_frame +seed=1 +period_ns=$(BENCH_PERIOD) \
+	$(POPPY) --top arbutus_dsc_tb $(SMALL_FRAME_SOURCES) +test=small_frame +seed=1 $(SMALL_FRAME_ARGS) +period_ns=$(BENCH_PERIOD) \
 	    > $(SMALL_FRAME_DIR)/sim.log 2>&1 || { tail -n 20 $(SMALL_FRAME_DIR)/sim.log; exit 1; }
 	@grep -q "^BENCH PASS$$" $(SMALL_FRAME_DIR)/sim.log && ! grep -q "BENCH FAIL" $(SMALL_FRAME_DIR)/sim.log \
 	    || { echo "small frame: the bench did not pass"; tail -n 20 $(SMALL_FRAME_DIR)/sim.log; exit 1; }
@@ -125,12 +130,12 @@ small-frame-report:
 # HAND-OFF PACKAGE
 # The views, the small-frame report and the routed net report at both corners
 # in one folder with a manifest. HANDOFF_RUN names the run record behind them.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_FILES = $(VIEW_FILES) $(SMALL_FRAME_DIR)/small_frame.rpt $(REPORTS_DIR)/net_report_ss.rpt $(REPORTS_DIR)/net_report_ff.rpt
 HANDOFF_COMMIT = $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo -modified)
 
-handoff: $(VIEW_FILES)
+handoff-level: $(VIEW_FILES)
 	$(MAKE) --no-print-directory small-frame-report
 	$(MAKE) --no-print-directory net-report
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
