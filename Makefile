@@ -149,22 +149,12 @@ ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF_OUT := build/signoff-eco1
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
-# The two levels' runs go side by side on seven threads each, except when
-# they write the record, which they share.
+# The two levels run one after the other on eight threads, since two runs
+# side by side outgrew the machine's memory (about 16 GB each).
 signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
-	@mkdir -p build
-	@if echo "$(SIGNOFF_RECORD)" | grep -q -- --record; then \
-	    status=0; \
-	    signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	    signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	    exit $$status; \
-	fi; \
-	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j 7 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) > build/signoff_eco1.log 2>&1 & eco=$$!; \
-	status=0; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	grep -h "^PASS\|^FAIL\|^N/A\|^ *fail \|^figures\|^SIGNOFF" build/signoff_release.log build/signoff_eco1.log; \
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # The own checks of the ECO level, on its final netlist and layout.
