@@ -66,3 +66,27 @@ mutant-proofs-fails: $(SYNTH_NETLIST)
 	@awk -F, 'NR > 2 { count++ } NR > 2 && $$3 != "not equal" { print "mutant_proof gave " $$3 " for " $$1; bad = 1 } \
 	    END { if (count == 0) print "mutant_proof judged no mutant"; exit bad || count == 0 }' $(MUTANT_DIR)/fails/summary.csv
 	@echo "mutant_proof found the caught mutants not equal as expected"
+
+# MUTANT PROOFS AT A UNIT (gatesyn, eqcheck)
+# Each row of the unit table names a mutant and the module at which it is
+# proved, from that module's own reset with all its other inputs free, against
+# the synthesized netlist of the unmutated module. A unit proved equal makes
+# the block equal, since the rest of the design is unchanged.
+MUTANT_UNIT_DIR = $(shell mkdir -p build && readlink -f build)/mutant_unit_proofs
+MUTANT_UNIT_TABLE := tests/cases/mutant_unit_proofs.csv
+MUTANT_UNIT_SELECT ?= equal
+MUTANT_UNIT_BUDGET_S ?= 900
+
+.PHONY: mutant-unit-proofs mutant-unit-proofs-fails
+mutant-unit-proofs:
+	tclsh tools/mutant_unit_proof.tcl $(MUTANT_UNIT_DIR) $(MUTANT_UNIT_TABLE) $(MUTANT_TABLE) \
+	    $(MUTANT_UNIT_BUDGET_S) $(MUTANT_UNIT_SELECT) $(RTL_FILES) -lib $(SS_LIBS)
+
+# The caught mutants of the unit table must each end as not equal.
+mutant-unit-proofs-fails:
+	@if tclsh tools/mutant_unit_proof.tcl $(MUTANT_UNIT_DIR)/fails $(MUTANT_UNIT_TABLE) $(MUTANT_TABLE) \
+	    $(MUTANT_UNIT_BUDGET_S) differs $(RTL_FILES) -lib $(SS_LIBS); then \
+	    echo "mutant_unit_proof passed mutants that change an output"; exit 1; fi
+	@awk -F, 'NR > 1 && $$1 !~ /@unmutated$$/ { count++; if ($$3 != "not equal") { print "mutant_unit_proof gave " $$3 " for " $$1; bad = 1 } } \
+	    END { if (count == 0) print "mutant_unit_proof judged no mutant"; exit bad || count == 0 }' $(MUTANT_UNIT_DIR)/fails/summary.csv
+	@echo "mutant_unit_proof found the caught mutants not equal as expected"
