@@ -626,7 +626,9 @@ foreach pair [lsort -integer -index 0 $pairs] {
 
     # The new register takes the link into the scanned one, and gives that
     # register its own output. A long link gets a buffer beside its driver,
-    # so that a functional output does not drive the new wire.
+    # so that a functional output does not drive the new wire. That holds on
+    # both sides of the new register, since its own output is functional too
+    # and its QN alone gave 322 ps of slew over 133 um at SS.
     set si [$next findITerm SI]
     set link [$si getNet]
     $si disconnect
@@ -655,9 +657,22 @@ foreach pair [lsort -integer -index 0 $pairs] {
         set output [new_net "${prefix}net_out_[incr net_count]"]
         [$inst findITerm QN] connect $output
     }
-    connect_pin $si $output
+    set scan_output $output
+    lassign [center $inst] x y
+    lassign [center $next] next_x next_y
+    if {abs($next_x - $x) + abs($next_y - $y) > 10000} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${prefix}scan_buffer_[incr net_count]"]
+        connect_pin [$buffer findITerm A] $output
+        set scan_output [new_net "${prefix}scan_net_$net_count"]
+        [$buffer findITerm Y] connect $scan_output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+    }
+    connect_pin $si $scan_output
     connect_pin [$inst findITerm SE] [[$next findITerm SE] getNet]
-    foreach net [list $link $scan_input $output [[$next findITerm SE] getNet]] {
+    foreach net [list $link $scan_input $output $scan_output [[$next findITerm SE] getNet]] {
         touch $net
     }
     dict incr quota $chain -1
