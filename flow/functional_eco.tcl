@@ -760,12 +760,16 @@ if {1} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+    # Long new scan links are split at 100 um, with a fifth of the slew limit
+    # in hand: their slew is set by the wire's RC rather than the driver, and
+    # sign-off's extraction read 356 ps at SS on a 213 um link that the
+    # stage's own extraction had passed.
+    repair_design -max_wire_length 100 -slew_margin 20
     if {$repair} {
-        repair_design
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
-        detailed_placement
     }
+    detailed_placement
     set touched {}
     dict for {name net} $first_round {
         if {[$block findNet $name] ne "NULL"} {
