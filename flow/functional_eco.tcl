@@ -615,6 +615,11 @@ dict for {name entry} $new_flops {
         }
     }
 }
+set released_enables {}
+dict for {peer_name peer_chain} $chain_of {
+    set peer [$block findInst $peer_name]
+    lappend released_enables {*}[center $peer] [[$peer findITerm SE] getNet]
+}
 set placed_flops {}
 foreach pair [lsort -integer -index 0 $pairs] {
     lassign $pair distance name next
@@ -671,8 +676,20 @@ foreach pair [lsort -integer -index 0 $pairs] {
         dict set new_names [$buffer getName] 1
     }
     connect_pin $si $scan_output
-    connect_pin [$inst findITerm SE] [[$next findITerm SE] getNet]
-    foreach net [list $link $scan_input $output $scan_output [[$next findITerm SE] getNet]] {
+    # Scan enable comes from the nearest released register, since the next
+    # one in the chain can stand 200 um away on a leaf that is held against
+    # repair (r18: 324 ps of slew at SS on such leaves).
+    set enable_net [[$next findITerm SE] getNet]
+    set enable_distance [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    foreach {peer_x peer_y peer_enable} $released_enables {
+        set peer_distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+        if {$peer_distance < $enable_distance} {
+            set enable_distance $peer_distance
+            set enable_net $peer_enable
+        }
+    }
+    connect_pin [$inst findITerm SE] $enable_net
+    foreach net [list $link $scan_input $output $scan_output $enable_net] {
         touch $net
     }
     dict incr quota $chain -1
