@@ -122,6 +122,32 @@ and its replicas, the tile weights and the overdrive table, the worst setup
 slack at SS or hold slack at FF, the worst transition and the deepest buffer
 chain, on the routed and extracted layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds ``blank_on_error``
+(register 0, bit 2). With the bit set, the pixels of a corrupt frame are sent
+and written back as zero from the first group that the stream's data marks
+(specification, Blanking after a stream error). With it clear, the block
+behaves as release 1.0. Bits 15:3 of register 0 must be written as zero.
+
+The ECO was made on release 1.0's routed database: the ports, pins, pin
+order, outline and the place of every released cell are unchanged, so the
+LEF and the pin order equal release 1.0's, and a floorplan built for 1.0
+takes 1.1 unchanged. ``make handoff`` builds the ECO's package in
+``build/eco/handoff`` beside release 1.0's, from the ECO's layout, with its
+own timing models, SDC, netlist, SPEF and GDS, the small-frame report of the
+patched RTL (its ``small_frame`` run adds blanked frames) and its routed net
+report. The ECO's registers are scanned: each ``clk`` chain now holds 1,048
+flops and each ``ring_clk`` chain 951.
+
+Release 1.1 is not signed off yet. Two electrical items of the ECO level
+stand in ``signoff/pending`` (one data pin 3.1 ps over the 320 ps slew limit
+at SS, and one new register's clock pin 2.5 ps over the 60 ps clock slew
+limit at the typical corner), and the README gives the runs behind them.
+A package built now carries the current stage's layout, which has had no
+whole sign-off run.
+
 What was checked, and what was not
 ----------------------------------
 
@@ -138,5 +164,5 @@ the run records in ``runs/`` give each figure. These limits apply:
   (specification, Coding profile). A host encoder must follow that profile,
   and no stream from a DSC 1.2a encoder was tested.
 - Known weaknesses, from the README: the mutant survivors that were argued
-  rather than proved, the 1,962 hold buffers that remain, and the exact
-  two-cycle window of a ring reset against a commit, which no run forces.
+  and that the equivalence checker did not prove, and the 1,962 hold buffers
+  that remain in release 1.0.

@@ -130,6 +130,82 @@ the clocks are ideal.
      - 0
      - die 48,878, cells 26,808
 
+   * - `r13 <r13_mutant_proofs.rst>`_
+     - 3663be3
+     - mutant survivors against the equivalence checker: none proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r14 <r14_eco1.rst>`_
+     - e68eb38
+     - ECO 1 on release 1.0's database; sign-off of the ECO level
+     - 0.0 (worst setup slack +21.1)
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - not run (in r17)
+     - die 48,878, cells 885 added, 339 removed
+
+   * - `r15 <r15_release_try.rst>`_
+     - 25aa1af
+     - first release run of both levels from a clean checkout: release
+       level SIGNOFF PASS; ECO level FAIL (``electrical``, slew 321.9 ps on a
+       new scan link)
+     - 0.0 (release level +31.8; ECO level's slack check passed)
+     - 0.0
+     - +8.5 (FF, release level)
+     - 0
+     - 0 (release level); ECO level not run
+     - die 48,878
+
+   * - `r16 <r16_mutant_units.rst>`_
+     - f26b0c5
+     - mutant survivors proved at one unit: none proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - `r17 <r17_release_run.rst>`_
+     - 52e0de8
+     - second release run of both levels from a clean checkout: release
+       level SIGNOFF PASS; ECO level FAIL (``electrical``, slew 355.6 ps on
+       seven new scan links)
+     - 0.0 (release level +31.8; ECO level's slack check passed)
+     - 0.0
+     - +8.5 (FF, release level)
+     - 0
+     - 0 (release level); ECO level not run
+     - die 48,878
+
+   * - `r18 <r18_eco_level.rst>`_
+     - 295c4d7
+     - ECO level alone from a clean checkout, long links split: FAIL
+       (``electrical``, five scan-enable pins at 324.3 ps; ``clocks``, 62.5
+       ps at TT), 29 checks pass
+     - 0.0 (worst setup slack +18.9)
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - die 48,878, cells 1,138 added, 339 removed
+
+   * - `r19 <r19_scan_enable.rst>`_
+     - ce1acae
+     - ECO level, scan enable from the nearest register: ``electrical`` and
+       ``slack`` alone, one pin at 323.1 ps
+     - 0.0 (worst setup slack +18.8)
+     - 0.0
+     - +8.5 (FF)
+     - 
+     - not run
+     - die 48,878, cells 1,142 added, 339 removed
+
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
 r06, 103 of 512 at the outline of r08). The area
