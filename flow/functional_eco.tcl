@@ -209,6 +209,81 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc clock_leaves {net} {
+    set leaves {}
+    set open [list $net]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
+                lappend open [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$flops} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
+# A new register stays within 30 um of a leaf buffer of its own clock, since
+# the clock pin of one placed 99 um out by its data read 62.5 ps of clock slew
+# at the typical corner (r18).
+proc clock_root {clock} {
+    global block
+    set gate [find_cell $clock]
+    if {$gate ne "NULL"} {
+        return [[$gate findITerm GCLK] getNet]
+    }
+    return [[$block findBTerm $clock] getNet]
+}
+
+set leaf_reach 30000
+set leaf_drivers {}
+dict for {name entry} $new_flops {
+    lassign $entry inst clock
+    set centers [lmap leaf [clock_leaves [clock_root $clock]] {driver_center $leaf}]
+    if {![llength $centers]} {
+        error "eco: no clock leaf under $clock for $name"
+    }
+    dict set leaf_drivers [$inst getName] $centers
+}
+
+proc near_leaf {name x y} {
+    global leaf_drivers leaf_reach
+    set best_distance 1e30
+    foreach center [dict get $leaf_drivers $name] {
+        lassign $center leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $center
+        }
+    }
+    if {$best_distance <= $leaf_reach} {
+        return [list $x $y]
+    }
+    lassign $best leaf_x leaf_y
+    set scale [expr {double($leaf_reach) / $best_distance}]
+    list [expr {$leaf_x + ($x - $leaf_x) * $scale}] [expr {$leaf_y + ($y - $leaf_y) * $scale}]
+}
+
 set new_insts [concat [dict values $new_gates] [lmap entry [dict values $new_flops] {lindex $entry 0}]]
 set new_names {}
 foreach inst $new_insts {
@@ -247,6 +322,9 @@ for {set round 0} {$round < 12} {incr round} {
         if {[llength $xs]} {
             dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                                                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+        if {[dict exists $leaf_drivers [$inst getName]]} {
+            dict set position [$inst getName] [near_leaf [$inst getName] {*}[dict get $position [$inst getName]]]
         }
     }
 }
@@ -324,8 +402,13 @@ puts "eco: $retapped new inputs moved behind the buffers of their signal"
 
 # A released net that still takes four or more new inputs gives them a buffer
 # of their own, placed among them, so that its released loads keep their
-# timing and repair can size the new buffer.
+# timing and repair can size the new buffer. Where a new input lies more than
+# 50 um from a weak driver (drive below x2), or 100 um from any driver, the
+# buffer stands beside the driver instead and drives the new wire, because the
+# released driver is held against repair (r19: a held INVx1 gave 323 ps of
+# slew at SS to a new gate far out).
 set shared_buffers 0
+set driver_buffers 0
 set new_loads {}
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
@@ -336,28 +419,51 @@ foreach inst $new_insts {
     }
 }
 dict for {name iterms} $new_loads {
-    if {[llength $iterms] < 4} continue
     set net [$block findNet $name]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}load_buffer_[incr net_count]"]
-    set output [new_net "${prefix}load_net_$net_count"]
     set xs {}
     set ys {}
     foreach iterm $iterms {
         lassign [dict get $position [[$iterm getInst] getName]] x y
         lappend xs $x
         lappend ys $y
+    }
+    set reach 0
+    set reach_limit 100000
+    set origin [net_driver_center $net]
+    if {$origin ne ""} {
+        lassign $origin driver_x driver_y
+        foreach x $xs y $ys {
+            set reach [expr {max($reach, abs($driver_x - $x) + abs($driver_y - $y))}]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {xp\d+_|x1_} [[[$iterm getInst] getMaster] getName]]} {
+                set reach_limit 50000
+            }
+        }
+    }
+    if {$reach > $reach_limit} {
+        set place $origin
+        incr driver_buffers
+    } elseif {[llength $iterms] >= 4} {
+        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        incr shared_buffers
+    } else {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${prefix}load_buffer_[incr net_count]"]
+    set output [new_net "${prefix}load_net_$net_count"]
+    foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $output
     }
     connect_pin [$buffer findITerm A] $net
     [$buffer findITerm Y] connect $output
-    dict set position [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set position [$buffer getName] $place
     lappend new_insts $buffer
     dict set new_names [$buffer getName] 1
     touch $net
-    incr shared_buffers
 }
-puts "eco: $shared_buffers released nets give their new inputs a buffer"
+puts "eco: $shared_buffers released nets give their new inputs a buffer among them, $driver_buffers a buffer beside their driver"
 
 # DEAD LOGIC
 # A gate whose outputs no longer drive anything goes, and so on back up its
@@ -442,47 +548,9 @@ puts [format "eco: new cells placed, largest move from their targets %.1f um" [t
 # CLOCKS OF THE NEW REGISTERS
 # Each new register joins the leaf net, under its own clock gate or port, whose
 # driver is nearest.
-proc clock_leaves {net} {
-    set leaves {}
-    set open [list $net]
-    while {[llength $open]} {
-        set net [lindex $open 0]
-        set open [lrange $open 1 end]
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|CLKBUF|HB)} $master]} {
-                lappend open [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                incr flops
-            }
-        }
-        if {$flops} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-proc driver_center {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [center [$iterm getInst]]
-        }
-    }
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    list [$box xMin] [$box yMin]
-}
-
 dict for {name entry} $new_flops {
     lassign $entry inst clock
-    set gate [find_cell $clock]
-    if {$gate ne "NULL"} {
-        set root [[$gate findITerm GCLK] getNet]
-    } else {
-        set root [[$block findBTerm $clock] getNet]
-    }
+    set root [clock_root $clock]
     lassign [center $inst] x y
     set best ""
     set best_distance 1e30
