@@ -19,8 +19,9 @@ On the working copy's build the stage gave 220 buffers beside a driver and
 55 among the new inputs. It added 1,328 cells (goal at most 1,400), removed
 339, moved and resized none, and routed 2,124 nets again. The four
 overdrive registers now stand 28 to 30 um from their leaf buffer. The flow's
-own timing read +2.9 ps setup at SS, so its timing repair ran, and +8.6 ps
-hold at FF.
+own timing read -89.3 ps setup at SS after the first route of the new nets,
+and +2.9 ps after its repair, which put 211 buffers on 198 new nets and 36
+hold buffers on new paths; hold at FF read +8.55 ps.
 
 A first try with a single 25 um reach for every driver put a buffer on 335
 nets and added 1,418 cells, over the goal. It was not routed further.
