@@ -141,12 +141,12 @@ patched RTL (its ``small_frame`` run adds blanked frames) and its routed net
 report. The ECO's registers are scanned: each ``clk`` chain now holds 1,048
 flops and each ``ring_clk`` chain 951.
 
-Release 1.1 is not signed off yet. Two electrical items of the ECO level
-stand in ``signoff/pending`` (one data pin 3.1 ps over the 320 ps slew limit
-at SS, and one new register's clock pin 2.5 ps over the 60 ps clock slew
-limit at the typical corner), and the README gives the runs behind them.
-A package built now carries the current stage's layout, which has had no
-whole sign-off run.
+Release 1.1 is signed off: both levels gave SIGNOFF PASS under the release
+bars from a clean checkout, and the README gives the commit and the run. The
+ECO adds 1,328 cells and removes 339 dead gates. Its worst setup slack at SS
+is +13.6 ps, against +31.8 ps in release 1.0, and hold at FF is unchanged at
++8.5 ps. Power at the typical corner on the ``workload`` run rises from 65.8
+to 66.2 mW.
 
 What was checked, and what was not
 ----------------------------------

@@ -206,6 +206,28 @@ the clocks are ideal.
      - not run
      - die 48,878, cells 1,142 added, 339 removed
 
+   * - `r20 <r20_held_drivers.rst>`_
+     - d938fbe
+     - ECO level, buffers beside held drivers and registers near their
+       clock leaf: ``electrical``, ``slack`` and ``clocks`` alone pass
+     - 0.0 (worst setup slack +13.6)
+     - 0.0
+     - +8.5 (FF)
+     - not run
+     - not run
+     - die 48,878, cells 1,328 added, 339 removed
+
+   * - `r21 <r21_release_1_1.rst>`_
+     - 75716c2
+     - both levels from a clean checkout under the release bars: SIGNOFF
+       PASS on each, own checks pass (release 1.1)
+     - 0.0 (release level +31.8; ECO level +13.6)
+     - 0.0
+     - +8.5 (FF, both levels)
+     - 0
+     - 0 (both levels)
+     - die 48,878, cells 1,328 added, 339 removed
+
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
 r06, 103 of 512 at the outline of r08). The area
