@@ -63,10 +63,11 @@ registers, insertion 344.3 ps at SS, against 31.7 and 343.1 ps in release
 
 The ECO's vector check failed within ``make signoff``, because pytest had
 been installed for another Python than the one on the run's PATH. With
-pytest installed for that Python, ``make eco-check-vectors`` on the same
-build passed: 55 model tests and the ECO's vectors equal to the committed
-ones. This is a fault of the run's setup; the README lists pytest among the
-tools that ``make signoff`` needs.
+pytest installed for that Python, the ECO level's own checks were run again
+whole on the same build (``make signoff-eco-checks``, 3 minutes) and all
+passed, the vector check among them: 55 model tests, and the ECO's vectors
+equal to the committed ones. This is a fault of the run's setup; the README
+lists pytest among the tools that ``make signoff`` needs.
 
 Hand-off
 --------
