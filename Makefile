@@ -95,8 +95,11 @@ FORCE:
 # The patch holds the RTL, bench, model and vector changes of the first ECO.
 # It is applied to a copy of the released sources under build/, and the
 # copy's design description is written with paths from the project's root.
+# The test patch, applied after it, only adds checking to the bench, cases
+# and vectors, so the ECO's RTL stays as released.
 ECO_NAME := $(TOP)_eco1
 ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_TEST_PATCH := $(wildcard eco/$(ECO_NAME)_tests.patch)
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -104,16 +107,40 @@ ECO_SOURCES = design.json $(shell find rtl tb model tests -type f -not -name '*.
 
 .PHONY: eco-tree
 $(ECO_DIR)/tree.sha: FORCE
-	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py,eco1)
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(ECO_TEST_PATCH) scripts/eco_design.py,eco1)
 
 $(ECO_DESIGN): $(ECO_DIR)/tree.sha
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
 	@echo "copied $(words $(ECO_SOURCES)) released files to $(ECO_TREE)"
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	$(if $(ECO_TEST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_TEST_PATCH))
 	python3 scripts/eco_design.py $(ECO_TREE) --out $@
 
 eco-tree: $(ECO_DESIGN)
+
+# 1.2 GHZ GRADE
+# Release 1.1's sources with the ECO's test patch, and the grade's own RTL
+# patch where it has one, in a copy of their own.
+FAST_NAME := $(TOP)_fast
+FAST_PATCH := $(wildcard eco/$(FAST_NAME).patch)
+FAST_DIR := build/fast
+FAST_TREE := $(FAST_DIR)/tree
+FAST_DESIGN := $(FAST_DIR)/design.json
+
+.PHONY: fast-tree
+$(FAST_DIR)/tree.sha: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(ECO_TEST_PATCH) $(FAST_PATCH) scripts/eco_design.py,fast)
+
+$(FAST_DESIGN): $(FAST_DIR)/tree.sha
+	@rm -rf $(FAST_TREE) && mkdir -p $(FAST_TREE)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(FAST_TREE)
+	patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(ECO_PATCH)
+	$(if $(ECO_TEST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(ECO_TEST_PATCH))
+	$(if $(FAST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(FAST_PATCH))
+	python3 scripts/eco_design.py $(FAST_TREE) --out $@
+
+fast-tree: $(FAST_DESIGN)
 
 include tools/tools.mk
 -include tools/pnr.mk
