@@ -12,7 +12,12 @@ if {$mode ni {func shift flow}} {
     error "arbutus_dsc.sdc: unknown mode $mode"
 }
 
+# The 1.2 GHz grade runs the core clock at 833 ps, which it passes in
+# CORE_PERIOD_PS. Every other level keeps 943 ps.
 set func_period 943.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+}
 set shift_period 10000.0
 set ring_period 10000.0
 set clk_period [expr {$mode eq "shift" ? $shift_period : $func_period}]
