@@ -147,6 +147,7 @@ include tools/tools.mk
 -include tools/reports.mk
 -include tools/views.mk
 -include tools/eco.mk
+-include tools/fast.mk
 
 # SLVT SHARE
 # Counts the cells of a netlist or DEF by threshold flavour. The failing cases

@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+# A level with settings of its own names them in FLOW_SETTINGS, read over these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
 
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
