@@ -5,10 +5,15 @@ PNR_CPUS ?= 0-7
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 
+# A level of its own (the speed grade) passes its environment in LEVEL_ENV, its
+# settings in LEVEL_FILES and its floorplan stage in FLOORPLAN_STAGE.
+LEVEL_ENV ?=
+LEVEL_FILES ?=
+FLOORPLAN_STAGE ?= floorplan
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(PNR_THREADS) \
-    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(SDC) SDC_MODE=flow
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan_record.tcl tools/laypnr_stage.tcl tools/pnr.mk $(SDC)
-FLOW_KEY = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(PNR_THREADS)
+    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(SDC) SDC_MODE=flow $(LEVEL_ENV)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan_record.tcl tools/laypnr_stage.tcl tools/pnr.mk $(SDC) $(LEVEL_FILES)
+FLOW_KEY = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(PNR_THREADS) $(LEVEL_ENV)
 TREE_SCAN_CHAINS := $(FLOW_DIR)/scan_chains_tree.txt
 
 # Stops at anything dropped or guessed, a constraint that matches nothing among
@@ -28,10 +33,10 @@ endef
 # Each stage stamps the content of its scripts and of the stamp before it, so a
 # stage is redone only when something it reads has changed.
 $(FLOW_DIR)/1_floorplan.sha: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(FLOW_KEY))
+	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_COMMON) flow/$(FLOORPLAN_STAGE).tcl flow/pdn.tcl,$(FLOW_KEY))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha
-	$(call run_stage,floorplan,$@)
+	$(call run_stage,$(FLOORPLAN_STAGE),$@)
 
 $(FLOW_DIR)/2_scan_swap.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/1_floorplan.sha $(FLOW_COMMON) flow/scan_swap.tcl,$(FLOW_KEY))
