@@ -33,7 +33,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth synth-timing equivalence early early-synth signoff signoff-runs signoff-eco-checks eco-check-vectors ci-function ci-eco-function check-vectors unit FORCE
+.PHONY: all synth synth-timing equivalence early early-synth signoff signoff-levels signoff-runs signoff-eco-checks eco-check-vectors ci-function ci-eco-function check-vectors unit FORCE
 all: synth
 
 # SYNTHESIS
@@ -61,7 +61,13 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
 FINAL_CHECKS := check-floorplan-final four-state net-report clock-report views-check
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
+# What the run needs is checked first, so that a missing command or Python
+# module stops it before its first stage rather than hours later.
+signoff:
+	@$(MAKE) --no-print-directory prerequisites
+	@$(MAKE) --no-print-directory signoff-levels
+
+signoff-levels: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt || status=1; \
@@ -70,6 +76,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-fast-checks || status=1; \
 	exit $$status
 
 ci-function:
@@ -177,12 +184,13 @@ ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF_OUT := build/signoff-eco1
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
-# The two levels run one after the other on eight threads, since two runs
-# side by side outgrew the machine's memory (about 16 GB each).
-signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST)
+# The levels run one after the other on eight threads, since two runs side by
+# side outgrew the machine's memory (about 16 GB each).
+signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST) fast-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(FAST_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # The own checks of the ECO level, on its final netlist and layout.
@@ -200,13 +208,18 @@ signoff-eco-checks: $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	done; \
 	exit $$status
 
-# The patched copy's vectors are what its model writes, and its model tests pass.
+# A patched copy's vectors are what its model writes, and its model tests pass.
+# Use in a recipe: $(call check_tree_vectors,TREE), which writes TREE/../vectors
+define check_tree_vectors
+cd $(1) && python3 -m pytest -q -p no:cacheprovider model
+rm -rf $(1)/../vectors
+cd $(1) && python3 model/make_cases.py --out ../vectors > ../vectors.log
+for case in $(1)/../vectors/*/; do diff -r $(1)/tests/cases/$$(basename $$case) $$case > /dev/null \
+    || { echo "$(1)/tests/cases/$$(basename $$case) differs from the model"; exit 1; }; done
+endef
+
 eco-check-vectors: $(ECO_DESIGN)
-	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model
-	rm -rf $(ECO_DIR)/vectors
-	cd $(ECO_TREE) && python3 model/make_cases.py --out ../vectors > ../vectors.log
-	for case in $(ECO_DIR)/vectors/*/; do diff -r $(ECO_TREE)/tests/cases/$$(basename $$case) $$case > /dev/null \
-	    || { echo "$(ECO_TREE)/tests/cases/$$(basename $$case) differs from the model"; exit 1; }; done
+	$(call check_tree_vectors,$(ECO_TREE))
 	@echo "ECO vectors match the ECO model"
 
 # The ECO level's lock, design and bench, on the patched copy.

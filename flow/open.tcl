@@ -51,3 +51,8 @@ if {$flow_input eq "netlist"} {
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Repair and timed placement follow a level's own prices where it sets them.
+if {[info exists opt_config]} {
+    set_opt_config {*}$opt_config
+}
