@@ -58,3 +58,51 @@ fast-path-classes: $(CLASS_DB)
 	    REPORT_FILE=$(CLASS_REPORT) taskset -c 8-11 laypnr -threads 4 --no-guess -exit tools/laypnr_report.tcl \
 	    > $(basename $(CLASS_REPORT)).log 2>&1 || { tail -n 20 $(basename $(CLASS_REPORT)).log; exit 1; }
 	@cat $(CLASS_REPORT)
+
+# ROUTED GRADE
+FAST_CONFIG := signoff/$(FAST_NAME).toml
+FAST_SIGNOFF_OUT := build/signoff-fast
+FAST_DB := $(FAST_FLOW_DIR)/9_eco.odb
+FAST_FINAL_NETLIST := $(FAST_FLOW_DIR)/final.v
+FAST_CHAINS := $(FAST_FLOW_DIR)/scan_chains_tree.txt
+FAST_CHECKS_DIR := $(FAST_DIR)/checks
+
+.PHONY: fast-layout signoff-fast-checks fast-four-state fast-check-vectors ci-fast-function handoff-fast
+fast-layout: $(FAST_NETLIST) $(FAST_START_DEF)
+	$(FAST_MAKE) gds
+
+# OWN CHECKS OF THE GRADE
+# The same checks as the released levels, on the grade's final netlist and
+# layout, with its settings for the net and clock reports.
+signoff-fast-checks: fast-layout
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FAST_FINAL_NETLIST) SCAN_CHAINS=$(FAST_CHAINS) \
+	    SCAN_DIR=$(FAST_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory vt-share VT_LAYOUT=$(FAST_FINAL_NETLIST) || status=1; \
+	for check in fast-four-state fast-check-vectors; do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in check-floorplan-final net-report clock-report; do \
+	    $(FAST_MAKE) $$check REPORTS_DIR=$(FAST_DIR)/reports || { echo "make signoff: $$check of the grade failed"; status=1; }; \
+	done; \
+	exit $$status
+
+fast-four-state: $(FAST_DESIGN)
+	@$(call run_four_state,$(FAST_TREE),$(FAST_CHECKS_DIR)/four_state); status=$$?; \
+	    grep -h "^four_state:\|^ERROR\|error:" $(FAST_CHECKS_DIR)/four_state/sim.log | head -n 40; exit $$status
+
+fast-check-vectors: $(FAST_DESIGN)
+	$(call check_tree_vectors,$(FAST_TREE))
+	@echo "the grade's vectors match its model"
+
+# The grade's lock, design and bench, on its patched copy.
+ci-fast-function: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) -j 10 --only lock,design,bench --out build/signoff-fast-function
+
+# HAND-OFF
+FAST_BENCH = $$(python3 -c 'import json; d = json.load(open("$(FAST_DESIGN)")); print(" ".join(d["bench"]["files"]))')
+
+handoff-fast: fast-layout $(FAST_DESIGN)
+	$(FAST_MAKE) handoff-level VIEWS_DIR=$(FAST_DIR)/views HANDOFF_DIR=$(FAST_DIR)/handoff REPORTS_DIR=$(FAST_DIR)/reports \
+	    SMALL_FRAME_DIR=$(FAST_CHECKS_DIR)/small_frame SMALL_FRAME_SOURCES="$(MODEL_FILES) $(FAST_RTL) $(FAST_BENCH)" \
+	    SMALL_FRAME_ARGS=+cases=$(FAST_TREE)/tests/cases

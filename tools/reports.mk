@@ -11,7 +11,7 @@ ROUTED_DB ?= $(FLOW_DIR)/9_eco.odb
 ROUTED_SPEF ?= $(FLOW_DIR)/final.spef
 
 REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(REPORT_THREADS) \
-    FLOW_SDC=$(SDC) SDC_MODE=$(REPORT_MODE)
+    FLOW_SDC=$(SDC) SDC_MODE=$(REPORT_MODE) $(LEVEL_ENV)
 
 .PHONY: net-report clock-report net-report-fails clock-report-fails
 net-report clock-report net-report-fails clock-report-fails: private PNR_CPUS = 8-11

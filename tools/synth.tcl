@@ -42,15 +42,24 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_clock_latency 0 [get_clocks {clk ring_clk}]
 
 # Synthesis aims 60 ps inside the sign-off setup uncertainty, because its wire
-# estimate left the placed demura and overdrive sums up to 50 ps short.
-set_clock_uncertainty -setup 90 [get_clocks clk]
+# estimate left the placed demura and overdrive sums up to 50 ps short. A level
+# may set its own aim (SYNTH_MARGIN_PS) and options (SYNTH_OPTIONS).
+set margin 60
+if {[info exists ::env(SYNTH_MARGIN_PS)]} {
+    set margin $::env(SYNTH_MARGIN_PS)
+}
+set_clock_uncertainty -setup [expr {30 + $margin}] [get_clocks clk]
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+    set options $::env(SYNTH_OPTIONS)
+}
 
 # The pipeline's clock gates are instantiated in the RTL. Hold them whole even
 # where synthesis could prove an enable constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$options
 report_results
 report_estimate -path_count 20
 write_netlist $out_dir/$top.v

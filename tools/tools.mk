@@ -90,3 +90,28 @@ mutant-unit-proofs-fails:
 	@awk -F, 'NR > 1 && $$1 !~ /@unmutated$$/ { count++; if ($$3 != "not equal") { print "mutant_unit_proof gave " $$3 " for " $$1; bad = 1 } } \
 	    END { if (count == 0) print "mutant_unit_proof judged no mutant"; exit bad || count == 0 }' $(MUTANT_UNIT_DIR)/fails/summary.csv
 	@echo "mutant_unit_proof found the caught mutants not equal as expected"
+
+# PREREQUISITES
+# make signoff runs for hours, so it first looks for every command and Python
+# module that its steps call, and stops before its first stage if one is
+# missing. The failing case asks for a command that does not exist.
+SIGNOFF_COMMANDS := gatesyn laypnr poppy eqcheck signoff verilator openroad sta klayout python3 patch taskset sha256sum
+SIGNOFF_MODULES := pytest numpy
+
+.PHONY: prerequisites prerequisites-fails
+prerequisites:
+	@missing=0; \
+	for command in $(SIGNOFF_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "prerequisites: $$command is not on PATH"; missing=1; }; \
+	done; \
+	for module in $(SIGNOFF_MODULES); do \
+	    python3 -c "import $$module" 2> /dev/null || { echo "prerequisites: $$(command -v python3) has no module $$module"; missing=1; }; \
+	done; \
+	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "prerequisites: FLOW_HOME holds no asap7 platform"; missing=1; }; \
+	if [ $$missing = 0 ]; then echo "prerequisites: all commands and modules found"; fi; \
+	exit $$missing
+
+prerequisites-fails:
+	@if $(MAKE) --no-print-directory prerequisites SIGNOFF_COMMANDS="python3 no-such-command" SIGNOFF_MODULES="no_such_module"; then \
+	    echo "prerequisites passed a missing command and module"; exit 1; fi
+	@echo "prerequisites refused the missing command and module as expected"

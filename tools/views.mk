@@ -22,7 +22,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv \
 VIEWS_INPUTS := $(VIEWS_DB) $(VIEWS_SPEF) $(SDC) flow/views.tcl flow/open.tcl flow/settings.tcl tools/laypnr_report.tcl
 
 VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(SDC) \
-    VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) REPORT_SCRIPT=flow/views.tcl
+    VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) REPORT_SCRIPT=flow/views.tcl $(LEVEL_ENV)
 
 # A session runs under the report wrapper, which names none of the router's
 # end-of-run checks. LPN-0006 is let through, because the exceptions that the
