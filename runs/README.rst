@@ -216,6 +216,24 @@ the clocks are ideal.
      - not run
      - not run
      - die 48,878, cells 1,328 added, 339 removed
+   * - `r22 <r22_eco_net_trace.rst>`_
+     - 43ad25a
+     - analysis of r21's ECO layout: nets routed again, by class
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,651 nets (2,124 by the stage's own count)
+   * - `r23 <r23_fast_first_placement.rst>`_
+     - 0528be9
+     - 1.2 GHz grade, first synthesis and placement, then global route
+     - -123.1 placed, 0.0 on global routes (+13.4)
+     - -2.9 ns placed (func), 0.0 on global routes
+     - +5.1 (global routes)
+     - 0
+     - not run
+     - die 48,878, design 27,540 (57.53% of the core)
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2
