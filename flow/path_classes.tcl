@@ -67,19 +67,25 @@ proc path_class {start end} {
 
 report_tns
 report_wns
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+# Endpoints within 100 ps of a miss are read, so that a class that meets
+# still shows its worst slack.
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100.0]
 foreach {name where patterns} $class_rules {
     dict set worst $name ""
     dict set count $name 0
 }
 dict set worst other ""
 dict set count other 0
+set failing 0
 foreach path_end $ends {
     set start [pin_name [get_property $path_end startpoint]]
     set end [pin_name [get_property $path_end endpoint]]
     set slack [get_property $path_end slack]
     set name [path_class $start $end]
-    dict incr count $name
+    if {$slack < 0.0} {
+        dict incr count $name
+        incr failing
+    }
     if {[dict get $worst $name] eq "" || $slack < [lindex [dict get $worst $name] 0]} {
         dict set worst $name [list $slack $start $end]
     }
@@ -91,7 +97,7 @@ puts $report $line
 puts $line
 dict for {name found} $worst {
     if {$found eq ""} {
-        set line [format "%-36s %9s %9d" $name - 0]
+        set line [format "%-36s %9s %9d" $name ">100" 0]
     } else {
         lassign $found slack start end
         set line [format "%-36s %9.1f %9d  %s -> %s" $name $slack [dict get $count $name] $start $end]
@@ -99,7 +105,7 @@ dict for {name found} $worst {
     puts $report $line
     puts $line
 }
-set line [format "%-36s %9s %9d" "all failing endpoints" "" [llength $ends]]
+set line [format "%-36s %9s %9d" "all failing endpoints" "" $failing]
 puts $report $line
 puts $line
 close $report
