@@ -51,7 +51,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

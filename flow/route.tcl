@@ -48,7 +48,7 @@ if {$stage eq "grt"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 4
+    repair_timing -hold -hold_margin 4 {*}$hold_repair_options
     detailed_placement
     global_route -end_incremental
     check_placement -verbose

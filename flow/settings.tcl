@@ -76,3 +76,6 @@ set scan_enable_fanout 16       ;# loads of one scan_en buffer
 # PLACEMENT
 set place_density 0.50
 set place_seed 1
+
+# REPAIR
+set hold_repair_options {}      ;# further options of every hold repair
