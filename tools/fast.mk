@@ -3,6 +3,9 @@
 # and pins. Synthesis and the layout stages are the block's own scripts, with
 # the core period passed to the constraints.
 FAST_PERIOD_PS := 833
+# Synthesis at high effort, with the gate order that gave the least area of
+# four draws (r24).
+FAST_SYNTH_OPTIONS := -effort high -seed 3
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
 FAST_NETLIST := $(FAST_SYNTH_DIR)/$(TOP).v
 FAST_FLOW_DIR := $(FAST_DIR)/flow
@@ -12,10 +15,10 @@ FAST_RTL = $$(python3 -c 'import json; print(" ".join(f for f in json.load(open(
 
 # SYNTHESIS
 $(FAST_SYNTH_DIR)/inputs.sha: $(FAST_DESIGN) FORCE
-	$(call content_stamp,$(FAST_DESIGN) $(FAST_TREE)/rtl/*.sv $(SDC) tools/synth.tcl,$(GATESYN_VERSION) $(FLOW_HOME) $(FAST_PERIOD_PS))
+	$(call content_stamp,$(FAST_DESIGN) $(FAST_TREE)/rtl/*.sv $(SDC) tools/synth.tcl,$(GATESYN_VERSION) $(FLOW_HOME) $(FAST_PERIOD_PS) $(FAST_SYNTH_OPTIONS))
 
 $(FAST_NETLIST): $(FAST_SYNTH_DIR)/inputs.sha
-	CORE_PERIOD_PS=$(FAST_PERIOD_PS) gatesyn tools/synth.tcl $(FAST_SYNTH_DIR) $(SDC) $(FAST_RTL) > $(FAST_SYNTH_DIR)/synth.log 2>&1 \
+	CORE_PERIOD_PS=$(FAST_PERIOD_PS) SYNTH_OPTIONS="$(FAST_SYNTH_OPTIONS)" gatesyn tools/synth.tcl $(FAST_SYNTH_DIR) $(SDC) $(FAST_RTL) > $(FAST_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 40 $(FAST_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(FAST_SYNTH_DIR)/cell_count.txt
 
