@@ -234,6 +234,15 @@ the clocks are ideal.
      - 0
      - not run
      - die 48,878, design 27,540 (57.53% of the core)
+   * - `r24 <r24_fast_area.rst>`_
+     - 100322a
+     - 1.2 GHz grade, routed and through the ECO stage (flow's figures)
+     - +6.7
+     - 0.0
+     - +2.1
+     - 0
+     - not run
+     - die 48,878, design 27,185 (56.79% of the core)
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2
