@@ -127,10 +127,11 @@ $(ECO_DESIGN): $(ECO_DIR)/tree.sha
 eco-tree: $(ECO_DESIGN)
 
 # 1.2 GHZ GRADE
-# Release 1.1's sources with the ECO's test patch, and the grade's own RTL
-# patch where it has one, in a copy of their own.
+# Release 1.1's sources with the ECO's test patch, in a copy of their own. No
+# path class of the grade calls for an RTL change (r24), so FAST_PATCH, which
+# would be applied last, names none.
 FAST_NAME := $(TOP)_fast
-FAST_PATCH := $(wildcard eco/$(FAST_NAME).patch)
+FAST_PATCH :=
 FAST_DIR := build/fast
 FAST_TREE := $(FAST_DIR)/tree
 FAST_DESIGN := $(FAST_DIR)/design.json
