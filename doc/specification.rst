@@ -891,3 +891,403 @@ The routed tree is held to these bounds at both corners:
 Routed, the tree gives 31.7 ps of ``clk`` skew over the registers and 343 ps
 of insertion at SS, with the SRAMs from 68.2 ps ahead of the mean register
 arrival to 30.1 ps behind it (run r11).
+
+1.2 GHz speed grade
+-------------------
+
+The level ``arbutus_dsc_fast`` is release 1.1's function closed at 1.2 GHz,
+833 ps at SS. It is a new layout, synthesized and placed afresh from the
+frozen RTL with ECO 1's patch, inside release 1.1's die, core, pin shapes and
+pin order, so the chip can place either grade in the same spot. Release 1.0
+and release 1.1 are not touched by it.
+
+The grade's limits are the specification's, locked as a level of their own.
+Two figures differ from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1.2 GHz grade
+   * - ``clk`` in ``func``
+     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
+   * - macro power for the IR analysis, ``fakeram7_256x256``,
+       ``fakeram_256x128``, ``fakeram_256x64``
+     - 2.0, 1.5 and 0.8 mW
+     - 2.27, 1.70 and 0.91 mW (scaled by 1.2/1.06)
+
+Everything else is kept: 30 ps of setup and 8 ps of hold uncertainty, 5%
+OCV and 10% on the SRAMs, setup at SS and hold at FF, scan shift and
+``ring_clk`` at 100 MHz, the port budgets in picoseconds, 3% of IR drop per
+rail, signals on M1 to M7 and supply on M8 and M9, at least 1.99 pixels a
+cycle, SLVT on at most 28% of cells, and the latencies in cycles (section
+Pipeline and latency). Utilization stays in the released band, planned at
+56% and routed within one point of it.
+
+The constraints are the block's own, with the core period passed in. The
+figures that follow the period change with it: the scan ports in ``func``
+(40% of the period, now 333.2 ps) and the bounds on the clock crossings and
+on the reset release (one core period, now 833 ps).
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+A path whose delay does not change loses 943 - 833 = 110 ps of setup slack.
+The port budgets are absolute, so the share inside the block loses the whole
+110 ps. A port is timed against the mean register arrival. For an input, the
+share inside is the period less the external delay, the setup uncertainty
+and the capturing flop's setup. For an output, it is the period less the
+external delay and the uncertainty, and it holds the launching register's
+clock-to-output. We count 35 ps of setup, the kit's SS figure for an RVT
+scan flop with slews near 40 ps (33 ps), rounded up. The path inside carries
+the 5% late derate, so before derate it may take the share divided by 1.05.
+A port register clocked away from the mean arrival moves its share by that
+offset, which is why sign-off holds the registers on port paths near it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - external delay (ps)
+     - share inside at 943 ps
+     - share inside at 833 ps
+     - before derate at 833 ps
+   * - stream in (``strm_valid``, ``strm_sof``, ``strm_data``)
+     - 380
+     - 943 - 380 - 30 - 35 = 498
+     - 833 - 380 - 30 - 35 = 388
+     - 369.5
+   * - stream out (``strm_ready``)
+     - 380
+     - 533
+     - 833 - 380 - 30 = 423
+     - 402.9
+   * - calibration in (``cal_req_ready``, ``cal_rsp_*``)
+     - 510
+     - 368
+     - 833 - 510 - 30 - 35 = 258
+     - 245.7
+   * - calibration out (``cal_req_*``, ``cal_rsp_ready``)
+     - 470
+     - 443
+     - 833 - 470 - 30 = 333
+     - 317.1
+   * - frame store in
+     - 470
+     - 408
+     - 833 - 470 - 30 - 35 = 298
+     - 283.8
+   * - frame store out
+     - 470
+     - 443
+     - 333
+     - 317.1
+   * - pixel ready in (``pix_ready``)
+     - 420
+     - 458
+     - 833 - 420 - 30 - 35 = 348
+     - 331.4
+   * - pixel out (``pix_valid``, ``pix_data``, ``pix_sof``, ``pix_eol``)
+     - 340
+     - 573
+     - 833 - 340 - 30 = 463
+     - 441.0
+   * - scan in, ``func``
+     - 40%, 333.2
+     - 500.8
+     - 833 - 333.2 - 30 - 35 = 434.8
+     - 414.1
+   * - scan out, ``func``
+     - 40%, 333.2
+     - 535.8
+     - 833 - 333.2 - 30 = 469.8
+     - 447.4
+   * - ring in both modes, and every port in ``shift``, in / out
+     - 40% of 10 ns, 4,000
+     - 5,935 / 5,970
+     - 10,000 - 4,000 - 30 - 35 = 5,935 / 5,970
+     - 5,652 / 5,686
+
+The calibration response is the tightest port. Its 246 ps before derate must
+hold the port buffer, the wire from the north edge and the logic into the
+beat register and the request counters.
+
+SRAM paths are worked from the macro's figures, which have a typical view
+only and carry the 10% derate:
+
+- A read comes out 218 ps after the SRAM's clock, 240 ps with the derate. The
+  register that takes it has 833 - 30 - 35 - 240 = 528 ps after derate for
+  wire and logic (503 ps before it), plus however far its SRAM is clocked
+  ahead of the mean register arrival, at most 120 ps at SS. At 943 ps it
+  had 638 ps.
+- The constraints derate the macro's delays and not its checks, so a write
+  keeps the macro's 50 ps setup. The launching register has
+  833 - 30 - 50 = 753 ps after derate for its clock-to-output, logic and
+  wire (717 ps before it), less however far the SRAM is clocked ahead. At
+  943 ps it had 863 ps.
+
+The internal classes are those of the path class report. The third column
+is the released path less 110 ps. The last two are the grade's own layouts,
+its first placement with placement estimates (r23) and the routed layout
+through the ECO stage, by the flow's timing on extracted wires (r24). These
+are the flow's figures, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - released setup slack at 943 ps (run)
+     - same path at 833 ps
+     - first placement (r23)
+     - routed (r24)
+   * - stall (``stall_q`` and its replicas)
+     - +115.5 (r11)
+     - +5.5
+     - met
+     - over +100
+   * - shared values, tile weights
+     - +54.5 (r11)
+     - -55.5
+     - -28.4
+     - +57.0
+   * - shared values, overdrive table
+     - +356.2 (r08)
+     - +246.2
+     - met
+     - +19.9
+   * - calibration into the corner-row SRAMs
+     - +13.6 (r21)
+     - -96.4
+     - -19.0
+     - +42.5
+   * - overdrive blend
+     - +31.8 (r11, ``u_od1.along_high[0][0]`` to ``u_od1.delta8[0][4]``)
+     - -78.2
+     - -51.3
+     - +11.0
+   * - demura blend
+     - +31.8 or more (r11)
+     - -78.2 or more
+     - -31.7
+     - +20.2
+   * - prediction loop
+     - +31.8 or more (r11)
+     - -78.2 or more
+     - -123.1
+     - +20.5
+   * - stream port
+     - +31.8 or more (r11)
+     - -78.2 or more
+     - met
+     - +9.8
+   * - hold at FF
+     - +8.5 (r11, r21)
+     - +8.5, the period does not enter
+     - +5.1 on global routes
+     - +2.1
+
+Notes on the classes:
+
+- Where the released runs name no path of a class, the worst path of r11
+  bounds it. The third column keeps the released cells. A layout built at
+  833 ps sizes its cells for that period, so the first placement already
+  came out better on the tile weights, the calibration class and the
+  overdrive blend, and worse only on the prediction loop.
+- The stall drives the enables of the pipeline's clock gates. The tile
+  weights drive both lanes from between them (a fanout of 73 in r05 and a
+  buffer depth of 6 in r11). Both met in r24 by the block's repair, so
+  neither was cloned. The report's overdrive table class starts anywhere in
+  the active configuration, which is wider than the net report's group of
+  r08, and its worst path in r24 runs from a rate-control setting
+  (``u_config.active_image[69]``) into lane 0's rate control.
+- The calibration class runs from the beat register through the delta sums
+  and the fill-word selection to the write pins of the three corner-row
+  SRAMs. The clock report allows an SRAM at most 40 ps behind the mean
+  register arrival, and the latest SRAM already sat 30.1 ps behind it in
+  r11, so no clock offset covers the 96 ps of the third column. The grade's
+  own synthesis and repair closed it instead (r23, r24). The RTL change that
+  it would take otherwise is described below.
+- The blends get no register, because the latencies are fixed in cycles.
+  Synthesis keeps its aim 60 ps inside the setup uncertainty (r02), because
+  its wire estimate is short on these ripple-carry sums.
+- The prediction loop class holds the decoder's rate control, entropy units
+  and reconstruction. Each closes a loop within a group or a pixel, so none
+  can take a register without breaking the group cadence. Its worst placed
+  path ran from an entropy unit's length into the rate-control fullness
+  (r23).
+- Hold does not depend on the period, but cells made faster for setup are
+  faster at FF as well and cost hold on short paths. The grade's layout
+  ends at +2.1 ps with 701 hold buffers (r24), against 1,962 in release 1.0
+  (r11), because its hold repair stops at the margins that cover the step
+  to extracted wires (r07). The SLVT share was 6.5% of
+  release 1.1's final netlist (r21) and 11.8% at synthesis (r02), against
+  the limit of 28%.
+
+The macro powers rise by 1.2/1.06 = 1.132, from 13.1 mW to 14.86 mW over the
+nine macros (2 x 2.27 + 5 x 1.70 + 2 x 0.91). With the cells' current up by
+the same factor, the worst static drop of release 1.1 (VDD 1.46%, VSS 1.00%,
+r21) becomes about 1.66% and 1.13%. The supply mesh and its M9 pins are
+released, so the 3% limit holds up to about 2.05 times release 1.1's current
+(3 / 1.46). The added leakage of SLVT cells and the larger cells come on top,
+and the grade's IR analysis gives the figure.
+
+Closure order
+~~~~~~~~~~~~~
+
+A path class that misses is closed by the first of these that meets it:
+
+1. footprint-neutral measures: Vt swaps within a footprint, and clock
+   offsets at the SRAMs and at the port registers, within the bounds of the
+   clock report (section Clock trees) and sign-off's hold of port registers
+   near the mean arrival
+2. sizing and buffering
+3. cloning of the shared-value registers
+4. an RTL change for this level alone, as a patch of its own applied after
+   ECO 1's patch
+
+In r24 every class met on the routed layout by the block's own repair, so
+the grade has no clone and no RTL patch, and its RTL is release 1.1's.
+
+Write stage of the corner-row SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration class was the one expected to need step 4. The grade does
+not have this change (r24). It is described here because it is what the
+class takes if a later layout misses it.
+
+A write register would stand between the delta expansion and the three
+corner-row SRAMs, holding the fill word (126 bits), its address (8 bits) and
+the write enable of each SRAM, and the SRAM would be written from it a cycle
+later. The row-ready indication (``rows_ready``) would then count the rows
+whose last word is in its SRAM, from a copy of the fill count (``fill_row``)
+taken a cycle late. That copy must clear at a frame start together with the
+fill count, because a copy a cycle late would still hold the last frame's
+rows and let the first reads start at once. The register is outside the
+stall, like every fill write, and writes keep their priority over reads.
+
+The expansion would then end at a flop, with 833 - 30 - 35 = 768 ps after
+derate, and the write pins would get a cycle of their own, 753 ps for the
+register's clock-to-output and the wires to the macros. The register belongs
+at the end of the expansion, so that the wires to the three macros lie
+behind it. In release 1.1 the whole path used 943 - 30 - 50 - 13.6 =
+849.4 ps with the SRAM clock at the mean arrival (r21), so the part ahead of
+the register must come out at least 81 ps shorter than that. The cost is
+126 + 8 + 3 + 9 = 146 flops, 53 um2 at 0.3645 um2 for the kit's RVT scan
+flop, and hold buffers on SRAM inputs fed straight from registers, unless
+the corner-row SRAMs are then clocked earlier.
+
+Without the delay on row-ready, reads would start a cycle too early. Take a
+frame start with demura on. The first tile needs corner rows 0 and 1, so no
+read is issued until two rows are complete, and row 1 is filled into CAL1.
+At full width, word 240 of a row holds its last corner, 480. In cycle n the
+expansion gives word 240 of row 1, which is loaded into the write register
+at the end of the cycle, and the fill count steps from 1 to 2 at the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - fill count
+     - count a cycle late
+     - write at CAL1
+     - row-ready and read on the fill count
+     - row-ready and read on the late count
+   * - n
+     - 1
+     - 1
+     - word 239
+     - low, none
+     - low, none
+   * - n+1
+     - 2
+     - 1
+     - word 240
+     - high, word 0 of CAL0 and CAL1
+     - low, none
+   * - n+2
+     - 2
+     - 2
+     - none
+     - high, word 120
+     - high, word 0 of CAL0 and CAL1
+   * - n+3
+     - 2
+     - 2
+     - none
+     -
+     - high, word 120
+
+On the fill count, CAL1 sees the write of word 240 and the read of word 0 in
+cycle n+1, and it has one port. The write has the port, so the read is not
+made and lane 0's first tile takes wrong bottom corners. With the read first
+instead, word 240 would never be written, and lane 1's last tile of every
+line in tile rows 0 and 1 would take a wrong corner. On the late count, the
+read comes a cycle after the write. In release 1.1, word 240 is written in
+cycle n and the read comes in n+1, as it does here in n+2.
+
+The same holds within a frame wherever a read waits for a tile row whose
+bottom row is filled late. A write only moves later, so it never reaches an
+SRAM before the reads of the row it replaces have left it, and the fill's
+own permission can stay as it is. The cost is one cycle at each such wait,
+against a drain of about 2,300 cycles at each frame boundary, and no latency
+in the table of section Pipeline and latency changes.
+
+Floorplan and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die (312.66 x 156.33 um), the core (310.50 x 154.17 um, 571 rows), the
+pin shapes and the pin order are release 1.1's, and sign-off holds them to
+release 1.1's final layout. Within them the grade may change:
+
+- the places of the macros, along their row
+- the places of the port registers
+- the structure of the clock trees and their cells
+- the clock offset of each SRAM
+
+Each change is made with the report that calls for it (a path of the timing
+or path class report, the clock report, the hold-buffer report or the net
+report), and the run record gives both. The layouts of r23 and r24 kept
+release 1.1's macro places and orientations. The bounds of the routed tree
+stay as in section Clock trees. At 833 ps they weigh more, since a tenth of
+the 343 ps insertion of r11 is 4.1% of the period against 3.6% at 943 ps.
+
+Area for closure
+~~~~~~~~~~~~~~~~
+
+The core is 310.50 x 154.17 = 47,870 um2, so one point of utilization is
+479 um2. Release 1.1 routed at 56.23% (r21), and the band ends at 57%, which
+left 0.77 x 479 = 369 um2, about 370 um2 of cell area for closure by that
+figure. The grade's layout is new, though, and its start was set by its own
+first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - design area (um2)
+     - utilization
+     - area left to 57% (um2)
+   * - release 1.1, routed (r21)
+     -
+     - 56.23%
+     - 369
+   * - grade, first layout on global routes (r23)
+     - 27,540
+     - 57.53%
+     - -254
+   * - grade, routed (r24)
+     - 27,185
+     - 56.79%
+     - 101
+
+Synthesis of release 1.1's RTL gives about 550 um2 more than release 1.0's,
+at either clock (r23), so the first layout met 833 ps on global routes and
+missed the band instead. Area, not timing, was the binding limit. r24 took
+it back at its sources, by synthesis at high effort with a pinned gate order,
+scan-enable buffers of 32 loads (shift runs at 100 MHz), repair priced for
+area and hold repair that stops at its margins. About 100 um2 is left for
+any later closure, so the write stage above would take half of it before its
+hold buffers.
