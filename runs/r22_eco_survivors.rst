@@ -206,6 +206,35 @@ passed, and the mutants took 679 s::
 Every other mutant kept its verdict. ``make eco-check-vectors`` passed, since
 the test patch adds no vector.
 
+The corner-row write stage in reserve
+-------------------------------------
+
+The specification's section Write stage of the corner-row SRAMs describes a
+write register that the 1.2 GHz grade would take if a later layout missed the
+calibration class, with row-ready on a copy of the fill count taken a cycle
+late. The grade has no RTL patch (r24), so its sign-off configuration gained
+no fault for the stage. We tried the hazard on a copy of the grade's sources
+with the stage written as that section describes it, once as described and
+once with row-ready on the fill count.
+
+Every run already meets the case that the delay guards against. At each frame
+start with demura on, the first tile's reads wait for rows 0 and 1 and are
+issued in the first cycle in which the count allows them. On the fill count
+that is the cycle of the registered write of row 1's last word. In the copy,
+2 to 54 reads a run met a write, every one of them lane 0's first read of a
+tile row in its bottom SRAM.
+
+None of them changed a port, and all twelve runs passed with row-ready on the
+fill count, also with every calibration response at one cycle of latency and
+no backpressure. The write keeps the port, so lane 0 takes wrong bottom
+corners, but only for the first line of a tile row. There fy is 0 and both
+bottom weights are 0, and the next line reads its corners again. No bench can
+therefore show the missing delay in this form of the stage. With an
+immediate assertion in the stage that no read meets a fill write in one SRAM,
+every run failed with row-ready on the fill count and passed without the
+change. If the stage is ever added, it should carry that assertion, and its
+fault can then be checked by the bench.
+
 What stands
 -----------
 
