@@ -243,6 +243,15 @@ the clocks are ideal.
      - 0
      - not run
      - die 48,878, design 27,185 (56.79% of the core)
+   * - `r25 <r25_eco_survivors.rst>`_
+     - ea6e084
+     - ECO level's mutants again with the test patch (design, bench, mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ECO's RTL and layout unchanged; 27 of 30 and 19 of 20 caught
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2

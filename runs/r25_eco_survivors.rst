@@ -1,4 +1,4 @@
-r22: the ECO level's mutant survivors
+r25: the ECO level's mutant survivors
 =====================================
 
 The last whole run of the ECO level (r20, repeated in r21) caught 26 of the
@@ -180,7 +180,7 @@ passed, and the mutants took 679 s::
 
    * - mutant
      - r20 (whole run)
-     - r22
+     - r25
    * - 2 (``all``)
      - survived
      - caught by ``test=core_reset,seed=3``
