@@ -1222,7 +1222,11 @@ edge.
 
 On the fill count, CAL1 sees the write of word 240 and the read of word 0 in
 cycle n+1, and it has one port. The write has the port, so the read is not
-made and lane 0's first tile takes wrong bottom corners. With the read first
+made and lane 0's first tile takes wrong bottom corners. These weigh 0 on
+the first line of the tile row, and the next line reads them again, so no
+pixel changes and no bench run can show the missing delay (r25). The stage
+would therefore carry an assertion that no SRAM sees a read and a fill
+write in one cycle, which every bench run then trips without the delay. With the read first
 instead, word 240 would never be written, and lane 1's last tile of every
 line in tile rows 0 and 1 would take a wrong corner. On the late count, the
 read comes a cycle after the write. In release 1.1, word 240 is written in
