@@ -229,13 +229,15 @@ ci-eco-function: $(ECO_DESIGN)
 
 # HAND-OFF
 # Release 1.0's package, then the ECO's from its own layout, patched sources
-# and reports. HANDOFF_RUN names the run record behind both.
+# and reports, then the 1.2 GHz grade's. HANDOFF_RUN names the run record
+# behind them.
 ECO_BENCH = $$(python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["bench"]["files"]))')
 
 .PHONY: handoff handoff-eco eco-picture
 handoff:
 	$(MAKE) --no-print-directory handoff-level
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-fast
 
 handoff-eco: $(ECO_DB) $(ECO_SPEF) $(ECO_GDS) $(ECO_DESIGN)
 	$(MAKE) --no-print-directory handoff-level VIEWS_DB=$(ECO_DB) VIEWS_SPEF=$(ECO_SPEF) VIEWS_NETLIST=$(ECO_FINAL_NETLIST) \
