@@ -132,13 +132,15 @@ eco-tree: $(ECO_DESIGN)
 # would be applied last, names none.
 FAST_NAME := $(TOP)_fast
 FAST_PATCH :=
+FAST_PERIOD_PS := 833
+FAST_PERIOD_NS := 0.833
 FAST_DIR := build/fast
 FAST_TREE := $(FAST_DIR)/tree
 FAST_DESIGN := $(FAST_DIR)/design.json
 
 .PHONY: fast-tree
 $(FAST_DIR)/tree.sha: FORCE
-	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(ECO_TEST_PATCH) $(FAST_PATCH) scripts/eco_design.py,fast)
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(ECO_TEST_PATCH) $(FAST_PATCH) scripts/eco_design.py,fast $(FAST_PERIOD_NS))
 
 $(FAST_DESIGN): $(FAST_DIR)/tree.sha
 	@rm -rf $(FAST_TREE) && mkdir -p $(FAST_TREE)
@@ -146,7 +148,7 @@ $(FAST_DESIGN): $(FAST_DIR)/tree.sha
 	patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(ECO_PATCH)
 	$(if $(ECO_TEST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(ECO_TEST_PATCH))
 	$(if $(FAST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(FAST_TREE) < $(FAST_PATCH))
-	python3 scripts/eco_design.py $(FAST_TREE) --out $@
+	python3 scripts/eco_design.py $(FAST_TREE) --clock-period clk=$(FAST_PERIOD_NS) --out $@
 
 fast-tree: $(FAST_DESIGN)
 

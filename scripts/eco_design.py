@@ -10,10 +10,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tree", help="the patched copy, relative to the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock-period", action="append", default=[], metavar="PORT=NS",
+                        help="a level's own period for a clock, which the bench then runs at")
     args = parser.parse_args()
 
     tree = Path(args.tree)
     design = json.loads((tree / "design.json").read_text())
+
+    for entry in args.clock_period:
+        port, _, period = entry.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            parser.error(f"--clock-period {entry}: no single clock on port {port!r}, or no period")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
 
     def moved(path):
         return str(tree / path)
