@@ -2,7 +2,6 @@
 # A new layout of release 1.1's function at 833 ps, in release 1.1's outline
 # and pins. Synthesis and the layout stages are the block's own scripts, with
 # the core period passed to the constraints.
-FAST_PERIOD_PS := 833
 # Synthesis at high effort, with the gate order that gave the least area of
 # four draws (r24).
 FAST_SYNTH_OPTIONS := -effort high -seed 3
