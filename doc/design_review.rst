@@ -21,6 +21,10 @@ way by one reviewer from the requirements and the ECO's specification alone,
 before its RTL was final. That review found cases 20 to 25, worked by hand
 with one short script for the arithmetic of case 21.
 
+The 1.2 GHz grade's section of the specification was reviewed in the same
+way by one reviewer from the requirements and the section alone. That review
+found cases 26 to 34, worked by hand.
+
 Testbench runs are named by their ``+test=`` plusarg. Flow runs are named by
 the figure they produce.
 
@@ -273,6 +277,88 @@ Results
      - Stated in the ECO's section. The flags clear with the gearbox at each
        frame start.
      - ``escape`` (ECO phase: a clean frame after each cut-short one)
+   * - 26
+     - The grade's reserve write stage held the fill word, its address and the
+       three write enables in one register loaded on a word, which synthesis
+       gates as a whole. At a frame start with demura on and row 2's
+       calibration data late, the CAL1 enable stays high in cycle n+2, word
+       240 is written again and the first read of CAL0 and CAL1 is dropped,
+       which the late row-ready count was meant to prevent.
+     - medium
+     - The enables load every cycle from the expansion, low without a word
+       and cleared by reset, and the port arbitration and each SRAM's chip
+       and write enables take the registered enables. Only the 134 data and
+       address flops load on a word. The stage carries the assertion that no
+       corner-row SRAM is read and written in one cycle.
+     - the text alone, since the stage is held in reserve and not built. The
+       assertion comes with the stage.
+   * - 27
+     - The scan-enable buffers were given 32 loads because shift runs at
+       100 MHz, but the grade's limits time the scan ports in ``func`` at
+       40% of 833 ps, which would leave the tree 414 ps across the core.
+     - low
+     - None needed. The constraints hold ``scan_en`` at 0 in ``func`` by case
+       analysis, so the tree is timed in ``shift`` alone. Stated, with the 32
+       loads kept.
+     - sign-off timing of the grade in both modes (r26)
+   * - 28
+     - The reserve stage was not shown to close the class it is kept for.
+       "At least 81 ps" rounded 81.4 ps the wrong way, the split of the
+       849.4 ps path was not given, and the clock-offset argument mixed
+       r11's latest SRAM with r21's path.
+     - low
+     - "At least 81.4 ps", with the clock offset argued from the 40 ps bound
+       alone. The split is read from the layout that misses.
+     - the text
+   * - 29
+     - The first layout was said to meet 833 ps on global routes, while the
+       class table showed five classes failing. Those figures were on
+       placement estimates, beside hold on global routes.
+     - low
+     - r23 met on global routes after the tree stage's repair. Every r23
+       figure names its stage.
+     - r23's figures at placement, tree stage and global route
+   * - 30
+     - The overdrive-table row set the net report's group (r08) beside the
+       class report's wider class, whose worst path in r24 starts at a
+       rate-control setting, so the row bounded neither.
+     - low
+     - Split into the overdrive-table nets of the net report and the active
+       configuration class of the class report.
+     - net report at both corners (r26), path class report (r24)
+   * - 31
+     - "+31.8 or more" bounded release 1.1's demura blend, prediction loop
+       and stream port by release 1.0's worst path (r11), although release
+       1.1's layout has a path at +13.6 ps.
+     - low
+     - Bounded by release 1.1's worst path (r21), since ECO 1 changed the
+       layout.
+     - sign-off of release 1.1 (r21)
+   * - 32
+     - Figures that rest on the typical-only SRAM view were not marked as
+       estimates, and the write check was left without the macro's derate
+       with no reason given.
+     - low
+     - Marked as estimates. The text states that the constraints derate the
+       macro's delays and not its checks, as in the released constraints.
+     - the text
+   * - 33
+     - The section gave released figures, or none, for the grade's own
+       targets: SLVT share, IR drop, the net report at both corners, the
+       crossings, clock insertion, setup and hold at both corners, and
+       whether sign-off had run.
+     - low
+     - The grade's own figures are given, each with its run. Power and IR
+       drop have none yet, because sign-off of r26 failed on the workload's
+       period and left the IR analysis unrun.
+     - own checks and sign-off of the grade (r26)
+   * - 34
+     - Two wordings stated wrong figures. The scan ports in ``func`` lose
+       66 ps, not 110 ps, and the ring and shift rows nothing. The macro
+       powers are 1.132 times release 1.1's, rounded up.
+     - low
+     - Corrected.
+     - the text
 
 High marks a case that stops the block or corrupts its output in normal use.
 Medium marks a failure at a boundary or in sizing that the testbench or the
@@ -281,7 +367,9 @@ placement and some figures but not the function, and case 14 low because it
 does not apply to this profile. Cases 16 to 19 cost buffers or text but no
 failing path, since the layout of r08 and r10 signed off. Case 20 is high
 because the bit's output could not be predicted, which the change exists to
-give.
+give. Case 26 is medium although the stage is not built, because a stage
+built from the earlier text would have dropped the reads that its row-ready
+delay is for.
 
 Confirmed
 ---------
@@ -297,3 +385,7 @@ The review also confirmed these parts of the plan as written:
 - the pixel port's ready protocol against a timing controller that takes one
   word after dropping ready
 - the latency table within the 11-cycle limit
+
+The review of the 1.2 GHz grade confirmed its port and SRAM budgets at
+833 ps, the outline and utilization figures, the write stage's flop count
+and budgets, and its hazard table cycle by cycle.

@@ -916,7 +916,7 @@ Two figures differ from release 1.1:
    * - macro power for the IR analysis, ``fakeram7_256x256``,
        ``fakeram_256x128``, ``fakeram_256x64``
      - 2.0, 1.5 and 0.8 mW
-     - 2.27, 1.70 and 0.91 mW (scaled by 1.2/1.06)
+     - 2.27, 1.70 and 0.91 mW (1.2/1.06 = 1.132 times, rounded up)
 
 Everything else is kept: 30 ps of setup and 8 ps of hold uncertainty, 5%
 OCV and 10% on the SRAMs, setup at SS and hold at FF, scan shift and
@@ -924,22 +924,30 @@ OCV and 10% on the SRAMs, setup at SS and hold at FF, scan shift and
 rail, signals on M1 to M7 and supply on M8 and M9, at least 1.99 pixels a
 cycle, SLVT on at most 28% of cells, and the latencies in cycles (section
 Pipeline and latency). Utilization stays in the released band, planned at
-56% and routed within one point of it.
+56% and routed within one point of it. The grade's limits have no entry for
+the SLVT share, so the project's SLVT check holds it to 28%.
 
 The constraints are the block's own, with the core period passed in. The
 figures that follow the period change with it: the scan ports in ``func``
 (40% of the period, now 333.2 ps) and the bounds on the clock crossings and
-on the reset release (one core period, now 833 ps).
+on the reset release (one core period, now 833 ps). In ``func`` the
+constraints hold ``scan_en`` at 0 by case analysis, because it selects the
+scan data and opens every clock gate. The scan-enable tree is therefore
+timed in ``shift`` alone, at 100 MHz. Sign-off times the grade in both modes
+at every corner (r26).
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
 
 A path whose delay does not change loses 943 - 833 = 110 ps of setup slack.
-The port budgets are absolute, so the share inside the block loses the whole
-110 ps. A port is timed against the mean register arrival. For an input, the
-share inside is the period less the external delay, the setup uncertainty
-and the capturing flop's setup. For an output, it is the period less the
-external delay and the uncertainty, and it holds the launching register's
+The external delays of the stream, calibration, frame-store and pixel ports
+are absolute, so their share inside the block loses the whole 110 ps. The
+scan ports in ``func`` lose 66 ps, since their external delay is 40% of the
+period, and the ring ports and every port in ``shift`` lose nothing. A port
+is timed against the mean register arrival. For an input, the share inside
+is the period less the external delay, the setup uncertainty and the
+capturing flop's setup. For an output, it is the period less the external
+delay and the uncertainty, and it holds the launching register's
 clock-to-output. We count 35 ps of setup, the kit's SS figure for an RVT
 scan flop with slews near 40 ps (33 ps), rounded up. The path inside carries
 the 5% late derate, so before derate it may take the share divided by 1.05.
@@ -1014,25 +1022,30 @@ The calibration response is the tightest port. Its 246 ps before derate must
 hold the port buffer, the wire from the north edge and the logic into the
 beat register and the request counters.
 
-SRAM paths are worked from the macro's figures, which have a typical view
-only and carry the 10% derate:
+SRAM paths are worked from the macro's figures. The macro has a typical view
+only, so every figure of an SRAM path is an estimate: the two budgets below,
+the calibration row of the class table and the budgets of the write stage.
+As in the released constraints, the 10% derate applies to the macro's delays
+and not to its checks.
 
 - A read comes out 218 ps after the SRAM's clock, 240 ps with the derate. The
   register that takes it has 833 - 30 - 35 - 240 = 528 ps after derate for
   wire and logic (503 ps before it), plus however far its SRAM is clocked
   ahead of the mean register arrival, at most 120 ps at SS. At 943 ps it
   had 638 ps.
-- The constraints derate the macro's delays and not its checks, so a write
-  keeps the macro's 50 ps setup. The launching register has
+- A write keeps the macro's 50 ps setup. The launching register has
   833 - 30 - 50 = 753 ps after derate for its clock-to-output, logic and
   wire (717 ps before it), less however far the SRAM is clocked ahead. At
-  943 ps it had 863 ps.
+  943 ps it had 863 ps. With the derate on the setup check as well, the
+  budget would be 748 ps.
 
-The internal classes are those of the path class report. The third column
-is the released path less 110 ps. The last two are the grade's own layouts,
-its first placement with placement estimates (r23) and the routed layout
-through the ECO stage, by the flow's timing on extracted wires (r24). These
-are the flow's figures, not sign-off's.
+The internal classes are those of the path class report, which keeps the
+worst path into each end. The third column is the released path less
+110 ps. The last two are the grade's own layouts, its first placement on
+placement estimates (r23) and the routed layout through the ECO stage on
+extracted wires (r24), both by the flow's timing. The released runs had no
+class report, so the stall and the shared values are compared by the net
+report's groups in the table after this one.
 
 .. list-table::
    :header-rows: 1
@@ -1040,24 +1053,24 @@ are the flow's figures, not sign-off's.
    * - class
      - released setup slack at 943 ps (run)
      - same path at 833 ps
-     - first placement (r23)
+     - first placement, placement estimates (r23)
      - routed (r24)
    * - stall (``stall_q`` and its replicas)
-     - +115.5 (r11)
-     - +5.5
+     -
+     -
      - met
      - over +100
    * - shared values, tile weights
-     - +54.5 (r11)
-     - -55.5
+     -
+     -
      - -28.4
      - +57.0
-   * - shared values, overdrive table
-     - +356.2 (r08)
-     - +246.2
+   * - active configuration (``u_config.active_image``)
+     -
+     -
      - met
      - +19.9
-   * - calibration into the corner-row SRAMs
+   * - calibration into the corner-row SRAMs (estimates)
      - +13.6 (r21)
      - -96.4
      - -19.0
@@ -1068,47 +1081,86 @@ are the flow's figures, not sign-off's.
      - -51.3
      - +11.0
    * - demura blend
-     - +31.8 or more (r11)
-     - -78.2 or more
+     - +13.6 or more (r21)
+     - -96.4 or more
      - -31.7
      - +20.2
    * - prediction loop
-     - +31.8 or more (r11)
-     - -78.2 or more
+     - +13.6 or more (r21)
+     - -96.4 or more
      - -123.1
      - +20.5
    * - stream port
-     - +31.8 or more (r11)
-     - -78.2 or more
+     - +13.6 or more (r21)
+     - -96.4 or more
      - met
      - +9.8
    * - hold at FF
      - +8.5 (r11, r21)
      - +8.5, the period does not enter
-     - +5.1 on global routes
+     - +5.1 (global routes)
      - +2.1
+
+The net report times each register's output on extracted wires, at SS for
+setup and at FF for hold. Its transition limit is 320 ps at every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net group (registers)
+     - released setup at SS (run)
+     - same nets at 833 ps
+     - grade, setup at SS (r26)
+     - grade, hold at FF (r26)
+     - worst transition, SS / FF (ps, r26)
+     - buffer depth, loads (r26)
+   * - stall (8)
+     - +115.5 (r11)
+     - +5.5
+     - +78.5
+     - +17.0
+     - 147.5 / 67.1
+     - 2, 17
+   * - tile weights (6)
+     - +54.5 (r11)
+     - -55.5
+     - +42.9
+     - +19.2
+     - 103.5 / 59.8
+     - 7, 81
+   * - overdrive table (1,944)
+     - +356.2 (r08)
+     - +246.2
+     - +164.8
+     - +17.4
+     - 174.2 / 80.5
+     - 2, 13
 
 Notes on the classes:
 
-- Where the released runs name no path of a class, the worst path of r11
-  bounds it. The third column keeps the released cells. A layout built at
-  833 ps sizes its cells for that period, so the first placement already
-  came out better on the tile weights, the calibration class and the
-  overdrive blend, and worse only on the prediction loop.
+- The net report sees every path out of a register, and the class report
+  only the worst path into each end, so the net report's figures for the
+  stall and the tile weights lie below the class report's.
 - The stall drives the enables of the pipeline's clock gates. The tile
-  weights drive both lanes from between them (a fanout of 73 in r05 and a
-  buffer depth of 6 in r11). Both met in r24 by the block's repair, so
-  neither was cloned. The report's overdrive table class starts anywhere in
-  the active configuration, which is wider than the net report's group of
-  r08, and its worst path in r24 runs from a rate-control setting
+  weights drive both lanes from between them. Both met by the block's
+  repair, so neither was cloned. The active configuration class starts
+  anywhere in the active image, which is wider than the overdrive table, and
+  its worst path in r24 runs from a rate-control setting
   (``u_config.active_image[69]``) into lane 0's rate control.
+- Where the released runs name no path of a class, release 1.1's worst path
+  (+13.6 ps, r21) bounds it. Release 1.0's (+31.8 ps, r11) does not, because
+  ECO 1 changed that layout, with 1,328 cells added and 2,651 nets routed
+  again (r21). The third column keeps the released cells. A layout
+  built at 833 ps sizes its cells for that period, so the first placement
+  came out better on the calibration class and the overdrive blend, and
+  below the bound only on the prediction loop.
 - The calibration class runs from the beat register through the delta sums
   and the fill-word selection to the write pins of the three corner-row
-  SRAMs. The clock report allows an SRAM at most 40 ps behind the mean
-  register arrival, and the latest SRAM already sat 30.1 ps behind it in
-  r11, so no clock offset covers the 96 ps of the third column. The grade's
-  own synthesis and repair closed it instead (r23, r24). The RTL change that
-  it would take otherwise is described below.
+  SRAMs. An SRAM clocked behind the mean register arrival gives its writes
+  that much more time, but the clock report allows at most 40 ps, well short
+  of the 96.4 ps of the third column. The grade's own synthesis and repair
+  closed the class instead (r23, r24). The RTL change that it would take
+  otherwise is described below.
 - The blends get no register, because the latencies are fixed in cycles.
   Synthesis keeps its aim 60 ps inside the setup uncertainty (r02), because
   its wire estimate is short on these ripple-carry sums.
@@ -1121,17 +1173,62 @@ Notes on the classes:
   faster at FF as well and cost hold on short paths. The grade's layout
   ends at +2.1 ps with 701 hold buffers (r24), against 1,962 in release 1.0
   (r11), because its hold repair stops at the margins that cover the step
-  to extracted wires (r07). The SLVT share was 6.5% of
-  release 1.1's final netlist (r21) and 11.8% at synthesis (r02), against
-  the limit of 28%.
+  to extracted wires (r07).
 
-The macro powers rise by 1.2/1.06 = 1.132, from 13.1 mW to 14.86 mW over the
-nine macros (2 x 2.27 + 5 x 1.70 + 2 x 0.91). With the cells' current up by
-the same factor, the worst static drop of release 1.1 (VDD 1.46%, VSS 1.00%,
-r21) becomes about 1.66% and 1.13%. The supply mesh and its M9 pins are
-released, so the 3% limit holds up to about 2.05 times release 1.1's current
-(3 / 1.46). The added leakage of SLVT cells and the larger cells come on top,
-and the grade's IR analysis gives the figure.
+The macro powers are release 1.1's times 1.2/1.06 = 1.132, rounded up (2.264,
+1.698 and 0.906 mW), 14.86 mW over the nine macros against 13.1 mW. With the
+cells' current up by the same factor, release 1.1's worst static drop
+(VDD 1.46%, VSS 1.00%, r21) would become about 1.66% and 1.13%. The supply
+mesh and its M9 pins are released, so the 3% limit holds up to about 2.05
+times release 1.1's current (3 / 1.46).
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran whole on the grade's routed layout (r26) and failed. Every
+check passed except power, the IR analysis and the record. The workload bench runs ``clk`` at 0.944 ns, and
+sign-off takes no power from a run at another period than the mode's
+0.833 ns, so the power check failed (68.68 mW at TT at the bench's period)
+and the IR analysis, which needs that power, did not run. The record check
+found no row of the grade in the sign-off record. The grade therefore has no
+signed-off power or IR drop yet, and the drop above is an estimate. Timing
+passed in both modes at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack (ps, r26)
+     - ``func``, SS
+     - ``func``, FF
+     - ``shift``, SS
+     - ``shift``, FF
+   * - setup
+     - +13.6
+     - +155.2
+     - +582.4
+     - +708.0
+   * - hold
+     - +23.0
+     - +1.1
+     - +23.0
+     - +1.1
+   * - setup to outputs
+     - +64.4
+     - +172.4
+     - +5,655.3
+     - +5,806.0
+   * - reset release (recovery at the synchronizers)
+     - +729.4
+     - +778.9
+     - +729.4
+     - +778.9
+
+The worst setup path at SS is the stream port's (``strm_valid`` to
+``u_ingress.tail_data[63]``), and the worst hold path at FF is a scan link
+into ``u_config.active_image[29]``. All 2,337 clock crossings are listed and
+synchronized or qualified, and every path between the clocks is timed or
+bounded. The own checks give an SLVT share of 12.3% of the final netlist
+(r26), against 6.5% in release 1.1 (r21).
 
 Closure order
 ~~~~~~~~~~~~~
@@ -1154,29 +1251,42 @@ Write stage of the corner-row SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The calibration class was the one expected to need step 4. The grade does
-not have this change (r24). It is described here because it is what the
-class takes if a later layout misses it.
+not have this change (r24), and it is held in reserve for a later layout
+that misses the class.
 
 A write register would stand between the delta expansion and the three
-corner-row SRAMs, holding the fill word (126 bits), its address (8 bits) and
-the write enable of each SRAM, and the SRAM would be written from it a cycle
-later. The row-ready indication (``rows_ready``) would then count the rows
-whose last word is in its SRAM, from a copy of the fill count (``fill_row``)
-taken a cycle late. That copy must clear at a frame start together with the
-fill count, because a copy a cycle late would still hold the last frame's
-rows and let the first reads start at once. The register is outside the
-stall, like every fill write, and writes keep their priority over reads.
+corner-row SRAMs, and each SRAM would be written from it a cycle later. Its
+134 data and address flops (the 126-bit fill word and its 8-bit address)
+load only when the expansion gives a word. The three write enables load in
+every cycle from the expansion, so they are low in a cycle without a word,
+and reset clears them. The port arbitration and each SRAM's chip and write
+enables take the registered enables. An enable held with the word would
+write it again in every cycle without a new word and take the port from the
+first read of its row, which is the read that the late count below frees.
+The register is outside the stall, like every fill write, and writes keep
+their priority over reads.
+
+Row-ready (``rows_ready``) would then count the rows whose last word is in
+its SRAM, from a copy of the fill count (``fill_row``) taken a cycle late.
+That copy must clear at a frame start together with the fill count, because
+a copy a cycle late would still hold the last frame's rows and let the first
+reads start at once. The stage carries an immediate assertion that no
+corner-row SRAM is read and written in one cycle, since a dropped first read
+changes no pixel (below).
 
 The expansion would then end at a flop, with 833 - 30 - 35 = 768 ps after
 derate, and the write pins would get a cycle of their own, 753 ps for the
 register's clock-to-output and the wires to the macros. The register belongs
 at the end of the expansion, so that the wires to the three macros lie
-behind it. In release 1.1 the whole path used 943 - 30 - 50 - 13.6 =
-849.4 ps with the SRAM clock at the mean arrival (r21), so the part ahead of
-the register must come out at least 81 ps shorter than that. The cost is
-126 + 8 + 3 + 9 = 146 flops, 53 um2 at 0.3645 um2 for the kit's RVT scan
-flop, and hold buffers on SRAM inputs fed straight from registers, unless
-the corner-row SRAMs are then clocked earlier.
+behind it. In release 1.1 the whole path took 943 - 30 - 50 - 13.6 =
+849.4 ps with the SRAM clock at the mean arrival (r21). With those cells, the
+wire and buffers from the end of the expansion to the write pins must take
+at least 849.4 - 768 = 81.4 ps of it for the stage to close the class. r21
+gives no such split, and a layout that misses has a path of its own, so the
+split is read from that layout. The cost is 126 + 8 + 3 + 9 = 146 flops,
+53 um2 at 0.3645 um2 for the kit's RVT scan flop, and hold buffers on SRAM
+inputs fed straight from registers, unless the corner-row SRAMs are then
+clocked earlier.
 
 Without the delay on row-ready, reads would start a cycle too early. Take a
 frame start with demura on. The first tile needs corner rows 0 and 1, so no
@@ -1224,9 +1334,8 @@ On the fill count, CAL1 sees the write of word 240 and the read of word 0 in
 cycle n+1, and it has one port. The write has the port, so the read is not
 made and lane 0's first tile takes wrong bottom corners. These weigh 0 on
 the first line of the tile row, and the next line reads them again, so no
-pixel changes and no bench run can show the missing delay (r25). The stage
-would therefore carry an assertion that no SRAM sees a read and a fill
-write in one cycle, which every bench run then trips without the delay. With the read first
+pixel changes and no bench run can show the missing delay (r25). Every
+bench run trips the assertion without the delay. With the read first
 instead, word 240 would never be written, and lane 1's last tile of every
 line in tile rows 0 and 1 would take a wrong corner. On the late count, the
 read comes a cycle after the write. In release 1.1, word 240 is written in
@@ -1255,8 +1364,30 @@ Each change is made with the report that calls for it (a path of the timing
 or path class report, the clock report, the hold-buffer report or the net
 report), and the run record gives both. The layouts of r23 and r24 kept
 release 1.1's macro places and orientations. The bounds of the routed tree
-stay as in section Clock trees. At 833 ps they weigh more, since a tenth of
-the 343 ps insertion of r11 is 4.1% of the period against 3.6% at 943 ps.
+stay as in section Clock trees, and the grade's tree meets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (r26)
+     - SS
+     - FF
+   * - ``clk`` insertion at the latest sink
+     - 317.1 ps
+     - 192.2 ps
+   * - ``clk`` skew over the registers
+     - 26.6 ps
+     - 18.4 ps
+   * - SRAMs ahead of / behind the mean register arrival
+     - 94.7 / 19.1 ps
+     - 57.1 / 9.6 ps
+   * - ``ring_clk`` skew
+     - 60.5 ps
+     - 38.7 ps
+
+The corner-row SRAMs sit 16.5 to 19.1 ps behind the mean at SS. A tenth of
+the insertion, which the derates can cost on paths whose clocks share no
+branch, is 3.8% of 833 ps, against 3.6% of 943 ps for the 343 ps of r11.
 
 Area for closure
 ~~~~~~~~~~~~~~~~
@@ -1288,10 +1419,13 @@ first synthesis:
      - 101
 
 Synthesis of release 1.1's RTL gives about 550 um2 more than release 1.0's,
-at either clock (r23), so the first layout met 833 ps on global routes and
-missed the band instead. Area, not timing, was the binding limit. r24 took
-it back at its sources, by synthesis at high effort with a pinned gate order,
-scan-enable buffers of 32 loads (shift runs at 100 MHz), repair priced for
-area and hold repair that stops at its margins. About 100 um2 is left for
-any later closure, so the write stage above would take half of it before its
-hold buffers.
+at either clock (r23). On placement estimates the first layout missed in
+five classes. The tree stage's repair then closed setup, and on global
+routes it met 833 ps with +13.4 ps of setup and +5.1 ps of hold but missed
+the band (r23). Area, not timing, was then the binding limit. r24 took it
+back at its sources, by synthesis at high effort with a pinned gate order,
+scan-enable buffers of 32 loads, repair priced for area and hold repair that
+stops at its margins. The scan-enable tree is timed at 100 MHz alone, and at
+64 loads the router could not keep its drivers within the slew margin (r24).
+About 100 um2 is left for any later closure, so the write stage above would
+take half of it before its hold buffers.
