@@ -252,6 +252,17 @@ the clocks are ideal.
      - not run
      - not run
      - ECO's RTL and layout unchanged; 27 of 30 and 19 of 20 caught
+   * - `r26 <r26_fast_signoff.rst>`_
+     - 100322a
+     - 1.2 GHz grade, whole sign-off (working build): 28 passed, power, IR
+       and record failed on the bench's period and the missing record; own
+       checks pass; released DEFs rebuilt byte for byte
+     - +13.6
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - die 48,878, design 27,185 (56.79% of the core)
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2
