@@ -148,6 +148,23 @@ is +13.6 ps, against +31.8 ps in release 1.0, and hold at FF is unchanged at
 +8.5 ps. Power at the typical corner on the ``workload`` run rises from 65.8
 to 66.2 mW.
 
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 adds a faster grade of release 1.1, ``arbutus_dsc_fast``: the
+same RTL and registers, laid out anew and closed at 833 ps at SS (1.2 GHz).
+Its die, core, pin shapes and pin order are release 1.1's, held by sign-off
+against release 1.1's final layout, so its LEF drops into the same spot of
+the chip floorplan. Placement, netlist and cell names are new, so the
+grade's netlist, SPEF, Liberty and SDC are its own. ``make handoff`` builds
+its package in ``build/fast/handoff`` beside the released ones. Its
+``func`` SDC runs ``clk`` at 833 ps, and its timing models are written from
+its own layout. The port budgets are the same in picoseconds, so the shares
+inside the block are 110 ps shorter (specification, 1.2 GHz speed grade).
+
+The grade is not signed off yet. The README gives its state, its figures and
+the runs behind them.
+
 What was checked, and what was not
 ----------------------------------
 
