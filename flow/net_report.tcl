@@ -18,11 +18,14 @@ set_propagated_clock [all_clocks]
 # Name, register pattern, units that every register of the group must reach,
 # and the number of registers in the RTL. Patterns use ? for the hierarchy
 # separator. The overdrive table is 3 colours of 9 x 9 entries of 8 bits, held
-# in the top bits of the active configuration.
-set net_groups {
-    stall    u_stall?stall_q_reg*   {}                    8
-    weights  u_weights?*            {u_demura0 u_demura1} 6
-    od_table u_config?active_image* {u_od0 u_od1}         1944
+# in the top bits of the active configuration. A level whose registers are
+# cloned or copied per lane sets its own groups in its settings.
+if {![info exists net_groups]} {
+    set net_groups {
+        stall    u_stall?stall_q_reg*   {}                    8
+        weights  u_weights?*            {u_demura0 u_demura1} 6
+        od_table u_config?active_image* {u_od0 u_od1}         1944
+    }
 }
 
 set check [dict get {ss setup ff hold} $report_corner]
