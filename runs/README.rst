@@ -263,6 +263,16 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878, design 27,185 (56.79% of the core)
+   * - `r27 <r27_fast_record.rst>`_
+     - 100322a layout, 13d834e bench
+     - 1.2 GHz grade, whole sign-off with the bench at 833 ps and
+       ``--record``: SIGNOFF PASS
+     - +13.6
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - die 48,878, design 27,185; 75.4 mW at TT, IR 1.75%
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2

@@ -31,3 +31,19 @@ arbutus_dsc_eco1,setup_slack_ns,0.02105
 arbutus_dsc_eco1,synth_cells,81759
 arbutus_dsc_eco1,timed_endpoints,68354
 arbutus_dsc_eco1,wire_length_um,578929
+arbutus_dsc_fast,bench_cycles,12585
+arbutus_dsc_fast,bench_first_word_latency,23
+arbutus_dsc_fast,bench_pixels_per_cycle,2
+arbutus_dsc_fast,cell_area_um2,13015.3
+arbutus_dsc_fast,core_area_um2,47869.8
+arbutus_dsc_fast,die_area_um2,48878.1
+arbutus_dsc_fast,excepted_endpoints,9348
+arbutus_dsc_fast,exceptions,9
+arbutus_dsc_fast,hold_slack_ns,0.001141
+arbutus_dsc_fast,max_delays_ns,10.833
+arbutus_dsc_fast,period_ns,0.833
+arbutus_dsc_fast,power_mw,75.4295
+arbutus_dsc_fast,setup_slack_ns,0.013642
+arbutus_dsc_fast,synth_cells,78707
+arbutus_dsc_fast,timed_endpoints,68354
+arbutus_dsc_fast,wire_length_um,552676
