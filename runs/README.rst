@@ -266,7 +266,8 @@ the clocks are ideal.
    * - `r27 <r27_fast_record.rst>`_
      - 100322a layout, 13d834e bench
      - 1.2 GHz grade, whole sign-off with the bench at 833 ps and
-       ``--record``: SIGNOFF PASS
+       ``--record``: SIGNOFF PASS; then under the release bars: SIGNOFF
+       PASS (31 passed)
      - +13.6
      - 0.0
      - +1.1

@@ -1,5 +1,5 @@
-r27: the 1.2 GHz grade's figures recorded, SIGNOFF PASS
-========================================================
+r27: the 1.2 GHz grade's figures recorded, SIGNOFF PASS, then under the release bars
+=====================================================================================
 
 The same layout as r26 (commit 100322a), now with the grade's design
 description running the bench at 833 ps (commit 13d834e, which changes no
@@ -50,4 +50,13 @@ SS, hold +1.1 ps at FF, 27 of 30 and 19 of 20 mutants, 99.8% of lines and
      - 12,708.8 um2
      - 13,015.3 um2
 
-The run under the release bars follows in the next run of this layout.
+Under the release bars
+----------------------
+
+``signoff run signoff/arbutus_dsc_fast.toml -j 8 --release`` on the same
+build, with the recorded figures committed (78cb0be), took 53 minutes::
+
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS arbutus_dsc_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equals the recorded one. The pending list is empty.
