@@ -274,6 +274,16 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878, design 27,185; 75.4 mW at TT, IR 1.75%
+   * - `r28 <r28_eco_release_tests.rst>`_
+     - 9a0eec9 (ECO tree), r21's ECO layout
+     - ECO level under the release bars with the test patch: SIGNOFF PASS
+       (31 passed)
+     - +13.6
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - die 48,878, cells 1,328 added, 339 removed
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2
