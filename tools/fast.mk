@@ -107,4 +107,4 @@ FAST_BENCH = $$(python3 -c 'import json; d = json.load(open("$(FAST_DESIGN)")); 
 handoff-fast: fast-layout $(FAST_DESIGN)
 	$(FAST_MAKE) handoff-level VIEWS_DIR=$(FAST_DIR)/views HANDOFF_DIR=$(FAST_DIR)/handoff REPORTS_DIR=$(FAST_DIR)/reports \
 	    SMALL_FRAME_DIR=$(FAST_CHECKS_DIR)/small_frame SMALL_FRAME_SOURCES="$(MODEL_FILES) $(FAST_RTL) $(FAST_BENCH)" \
-	    SMALL_FRAME_ARGS=+cases=$(FAST_TREE)/tests/cases
+	    SMALL_FRAME_ARGS=+cases=$(FAST_TREE)/tests/cases BENCH_PERIOD=$(FAST_PERIOD_NS)
