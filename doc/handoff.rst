@@ -162,7 +162,7 @@ its package in ``build/fast/handoff`` beside the released ones. Its
 its own layout. The port budgets are the same in picoseconds, so the shares
 inside the block are 110 ps shorter (specification, 1.2 GHz speed grade).
 
-The grade is not signed off yet. The README gives its state, its figures and
+The grade is signed off with release 1.2. The README gives its figures and
 the runs behind them.
 
 What was checked, and what was not

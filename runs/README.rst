@@ -284,6 +284,17 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878, cells 1,328 added, 339 removed
+   * - `r29 <r29_release_1_2.rst>`_
+     - 2450abe (sign-off), 974b3bc (hand-off)
+     - all three levels from a clean checkout under the release bars:
+       SIGNOFF PASS on each, own checks pass, three hand-off packages
+       (release 1.2)
+     - 0.0 (release level +31.8; ECO level +13.6; grade +13.6)
+     - 0.0
+     - +1.1 (FF, grade; +8.5 on the released levels)
+     - 0
+     - 0 (all three levels)
+     - die 48,878; grade's design 27,185 (56.79% of the core)
 
    * - `r21 <r21_release_1_1.rst>`_
      - 75716c2
