@@ -216,6 +216,16 @@ the clocks are ideal.
      - not run
      - not run
      - die 48,878, cells 1,328 added, 339 removed
+   * - `r21 <r21_release_1_1.rst>`_
+     - 75716c2
+     - both levels from a clean checkout under the release bars: SIGNOFF
+       PASS on each, own checks pass (release 1.1)
+     - 0.0 (release level +31.8; ECO level +13.6)
+     - 0.0
+     - +8.5 (FF, both levels)
+     - 0
+     - 0 (both levels)
+     - die 48,878, cells 1,328 added, 339 removed
    * - `r22 <r22_eco_net_trace.rst>`_
      - 43ad25a
      - analysis of r21's ECO layout: nets routed again, by class
@@ -295,17 +305,15 @@ the clocks are ideal.
      - 0
      - 0 (all three levels)
      - die 48,878; grade's design 27,185 (56.79% of the core)
-
-   * - `r21 <r21_release_1_1.rst>`_
-     - 75716c2
-     - both levels from a clean checkout under the release bars: SIGNOFF
-       PASS on each, own checks pass (release 1.1)
-     - 0.0 (release level +31.8; ECO level +13.6)
-     - 0.0
-     - +8.5 (FF, both levels)
-     - 0
-     - 0 (both levels)
-     - die 48,878, cells 1,328 added, 339 removed
+   * - `r31 <r31_small_frame_cycles.rst>`_
+     - db41740
+     - simulation only: the bench's small frame at four clock periods
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
