@@ -180,6 +180,31 @@ vt-share-fails: $(VT_LAYOUT)
 
 include tools/checks.mk
 
+# POWER BREAKDOWN
+# Sign-off's power check of one level alone, and its per-instance table split
+# by SRAM, by unit and by clock tree. POWER_LEVEL is a level's name suffix.
+POWER_LEVEL ?= eco1
+POWER_CONFIG = signoff/$(TOP)_$(POWER_LEVEL).toml
+POWER_NETLIST = $(if $(filter eco1,$(POWER_LEVEL)),$(ECO_FINAL_NETLIST),build/$(POWER_LEVEL)/flow/final.v)
+POWER_OUT = build/signoff-$(POWER_LEVEL)-power
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(POWER_OUT)/power/instances.tsv $(POWER_NETLIST) \
+    --report $(POWER_OUT)/report.json --limits signoff/$(TOP)_$(POWER_LEVEL).limits.toml \
+    --activity $(POWER_OUT)/activity/activity.tcl
+
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown: $(POWER_NETLIST)
+	signoff run $(POWER_CONFIG) -j 8 --only power --out $(POWER_OUT)
+	$(POWER_BREAKDOWN) > $(POWER_OUT)/breakdown.txt
+	@cat $(POWER_OUT)/breakdown.txt
+
+# The failing case is a table cut in the middle of a line.
+power-breakdown-fails:
+	@mkdir -p build/checks/power_breakdown
+	head -c 20000 $(POWER_OUT)/power/instances.tsv > build/checks/power_breakdown/cut.tsv
+	@if python3 scripts/power_breakdown.py build/checks/power_breakdown/cut.tsv $(POWER_NETLIST) \
+	    --limits signoff/$(TOP)_$(POWER_LEVEL).limits.toml; then echo "power_breakdown passed a cut table"; exit 1; fi
+	@echo "power_breakdown refused the cut table as expected"
+
 # ECO LEVEL
 # The ECO level, built on the released database: the same command and the
 # same own checks on its final netlist and layout.
