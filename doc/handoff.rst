@@ -173,7 +173,9 @@ the run records in ``runs/`` give each figure. These limits apply:
 
 - The SRAMs have typical-only timing views, so every path through them is an
   estimate at SS and FF. Their power is the specification's figure for each
-  macro, so the power and the static IR drop (1.46% on VDD) are estimates too.
+  macro added to the macros' Liberty, which charges an energy on every clock
+  edge (r30), so the power and the static IR drop (1.46% on VDD) are
+  estimates too.
 - The DRC deck ran on 103 of the die's 512 windows in each whole run, and the
   SRAMs are black boxes in it.
 - LVS traces metal and vias only, because the kit has no LVS deck.

@@ -111,7 +111,7 @@ same layout and repeated every recorded figure.
    * - static IR drop
      - 3% per rail
      - VDD 1.46%, VSS 1.00%, fed over the M9 pins
-     - met (SRAM power is the specification's estimate)
+     - met (SRAM power is an estimate from the specification's figures and the macros' Liberty)
    * - signals and supply layers
      - signals M1 to M7, supply M8 and M9
      - signals M2 to M7, mesh on M8 over the SRAMs and M9 over the core
@@ -230,7 +230,7 @@ described in r14, and its last changes in r18 to r20.
    * - static IR drop, power
      - 3% per rail
      - 1.46%; 66.2 mW at the typical corner
-     - met (SRAM power is the specification's estimate)
+     - met (SRAM power is an estimate from the specification's figures and the macros' Liberty)
    * - SLVT share
      - at most 28% of cells
      - 6.5% of the final netlist (own check)
@@ -365,7 +365,7 @@ repeated every figure below.
      - 3% per rail; macro power 2.27, 1.70 and 0.91 mW
      - 75.4 mW at TT on ``workload`` (66.2 mW for release 1.1, r21); drop
        1.75% on VDD and 1.14% on VSS (r27)
-     - met (SRAM power is the specification's estimate)
+     - met (SRAM power is an estimate from the specification's figures and the macros' Liberty)
    * - DRC, LVS, routing
      - no marker beyond a stock block's; every pin on its net
      - pass (r26)

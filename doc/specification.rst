@@ -1182,6 +1182,12 @@ cells' current up by the same factor, release 1.1's worst static drop
 mesh and its M9 pins are released, so the 3% limit holds up to about 2.05
 times release 1.1's current (3 / 1.46).
 
+These figures are not the macros' whole power. Sign-off adds them to what the
+macros' Liberty gives, which charges 1.345 pJ on every clock edge of each
+macro, 29.0 mW for the nine at 1.2 GHz. Of the grade's 75.4 mW, 45.2 mW is
+the macros' (r27), 14.86 mW from the figures above and about 30.3 mW from
+their Liberty. The split at 943 ps is measured in r30.
+
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -305,6 +305,16 @@ the clocks are ideal.
      - 0
      - 0 (all three levels)
      - die 48,878; grade's design 27,185 (56.79% of the core)
+   * - `r30 <r30_power_analysis.rst>`_
+     - db41740
+     - release 1.1's routed layout read by power (sign-off's power check
+       alone): 66.21 mW, of which the macros 40.06 and the logic 26.15
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `r31 <r31_small_frame_cycles.rst>`_
      - db41740
      - simulation only: the bench's small frame at four clock periods

@@ -19,9 +19,13 @@ The checks that failed in r26 now pass::
   ir     drop/VDD    1.7549 % (at most 3), 12.3 mV at clkbuf_leaf_5_clk_root6468 (132.138, 56.97)
   ir     drop/VSS    1.1367 % (at most 3), 7.96 mV at clkbuf_3_1__f_clk_root6468 (39.906, 21.06)
 
-The power and the IR drop are estimates, since the SRAMs' power is the
-specification's figure for each macro (45.2 mW of the 75.4 mW is the SRAMs'
-at the scaled figures). Every other figure equals r26's: setup +13.6 ps at
+The power and the IR drop are estimates, since the SRAMs' power rests on
+the specification's figure for each macro and on the macros' Liberty.
+Corrected after r30: 45.2 mW of the 75.4 mW is the SRAMs', of which the
+specification's scaled figures give 14.86 mW and the macros' Liberty the
+rest, about 30.3 mW, mostly the 1.345 pJ that it charges on every clock
+edge of each macro (29.0 mW at the bench's 834 ps). r30 gives the split
+for release 1.1. Every other figure equals r26's: setup +13.6 ps at
 SS, hold +1.1 ps at FF, 27 of 30 and 19 of 20 mutants, 99.8% of lines and
 99.1% of branches.
 
