@@ -25,6 +25,12 @@ The 1.2 GHz grade's section of the specification was reviewed in the same
 way by one reviewer from the requirements and the section alone. That review
 found cases 26 to 34, worked by hand.
 
+The low-power version's section was reviewed in the same way by one
+reviewer from the requirements and the section alone. That review found
+cases 37 to 42, worked by hand. Cases 35 and 36 are the two that the plan
+was fixed for before the review: the clock-tree stage's search could not
+find an SRAM behind a gate, and holding SRAM inputs must never hold a read.
+
 Testbench runs are named by their ``+test=`` plusarg. Flow runs are named by
 the figure they produce.
 
@@ -359,6 +365,77 @@ Results
      - low
      - Corrected.
      - the text
+   * - 35
+     - The clock-tree stage takes each SRAM's clock pin off its net and hangs
+       the SRAM on a register leaf found under that net. With a clock gate
+       in front of the SRAM, the pin's net is the gate's output, under which
+       no register leaf lies, so the stage fails for all nine SRAMs.
+     - high
+     - Where a gate drives an SRAM's clock net, the gate comes off the tree
+       instead and is hung on a register leaf for its SRAM, and the SRAM
+       keeps a buffer of its own after the gate.
+     - the version's tree stage (r32: nine SRAMs behind their gates, each
+       beside a register leaf)
+   * - 36
+     - Holding an SRAM's inputs still while its chip enable is low would
+       also hold them on a read, whose address the macro needs in that
+       cycle, and the read would return the wrong word.
+     - high
+     - The inputs are never held on a read. The measure was weighed and not
+       taken, since the inputs' movement costs at most 0.25 mW (r30).
+     - the power analysis (r30)
+   * - 37
+     - A mutant that opens an SRAM's gate in every cycle, or ties its test
+       enable high, clocks the macro with ``ce_in`` low, which changes no
+       output, so the bench cannot catch it.
+     - medium
+     - An own check counts each macro's clock edges on ``workload`` and
+       requires one for each cycle with the chip enable high. It fails on
+       release 1.1's RTL. A surviving mutant of the gates is argued with it.
+     - ``make lp-sram-gating`` and its failing case (r32)
+   * - 38
+     - The offset search moves an SRAM up its branch while its inputs miss
+       hold, and stops only for setup. An input with 50 ps of hold to find
+       takes the SRAM three levels up, about 135 ps ahead at SS, past the
+       120 ps bound. A gate that starts late is never moved, and a leaf
+       near the root leaves no level to move to.
+     - medium
+     - For a gated SRAM the window is a stop, 10 ps inside its bounds, and
+       hold repair takes what it leaves. A gate whose SRAM starts over 30 ps
+       late moves up. The search ends at the root's net.
+     - the tree stage's clock report and the routed clock report at both
+       corners (r32)
+   * - 39
+     - The section said the enable loses only the SRAM buffer's delay. Its
+       gate is clocked ahead by the gate's own delay as well, and the latch
+       has a setup time, so the stated slack was about one gate too large.
+     - low
+     - Restated. The enable is timed at the gate's clock pin, and the
+       offset search reads that check.
+     - the text, and setup at SS (r32)
+   * - 40
+     - The section said a stall holds the registers behind every chip
+       enable. The rate buffers' and prefetch's writes and the corner-row
+       fills go on during a stall, or an empty rate buffer would deadlock.
+     - low
+     - Restated. The gate follows its chip enable in a stalled cycle as in
+       any other.
+     - the text, and ``stall_phase`` on the version
+   * - 41
+     - The predicted saving rests on the macros' generated views, which
+       charge the same clock energy at all three sizes, but was not marked
+       as an estimate.
+     - low
+     - Marked as an estimate, with its dependence on the views.
+     - the text
+   * - 42
+     - The goal quoted release 1.1 at 66.19 mW and the breakdown at 66.21 mW,
+       and the bench was named release 1.1's though it carries ECO 1's test
+       patch.
+     - low
+     - Both figures are named with their source, and the bench with its
+       patch. Either baseline gives a goal above 52.9 mW.
+     - the text
 
 High marks a case that stops the block or corrupts its output in normal use.
 Medium marks a failure at a boundary or in sizing that the testbench or the
@@ -389,3 +466,11 @@ The review also confirmed these parts of the plan as written:
 The review of the 1.2 GHz grade confirmed its port and SRAM budgets at
 833 ps, the outline and utilization figures, the write stage's flop count
 and budgets, and its hazard table cycle by cycle.
+
+The review of the low-power version confirmed its power table (66.21 mW in
+all, 25.66 mW of macro clock edges, 13.10 mW of the specification's macro
+powers, 26.15 mW of logic), the idle clock energy of (9 - 1.93) x 2.851 =
+20.16 mW, the prediction of about 46.1 mW, the arithmetic behind each
+measure not taken, the gates' area against the utilization band, and the
+behaviour of the gated macros at power-up, in reset, in scan shift, in a
+stall and on the first access after a reset.

@@ -1435,3 +1435,210 @@ stops at its margins. The scan-enable tree is timed at 100 MHz alone, and at
 64 loads the router could not keep its drivers within the slew margin (r24).
 About 100 um2 is left for any later closure, so the write stage above would
 take half of it before its hold buffers.
+
+Low-power version
+-----------------
+
+The level ``arbutus_dsc_lp`` is release 1.1's function at 1.06 GHz (943 ps
+at SS) with at least 20% less power, because the chip carries the block
+twice. On the ``workload`` run at the typical corner, sign-off's power check
+must give at most 52.9 mW, 20% under release 1.1's 66.19 mW in the sign-off
+record (r21's release run and r30 read 66.21 mW on the same layout). Power
+is measured as for release 1.1, on the same run, vectors and period, so a
+saving comes from the design and never from the run's activity. Every SRAM
+figure rests on the macros' generated views, in which all three sizes
+charge the same energy on every clock edge, so the SRAM figures and the
+predictions below are estimates.
+
+The version is a new layout in release 1.1's die, core, pin shapes and pin
+order, held by a ``[frozen]`` table that starts from release 1.1's final DEF.
+Its limits are the block's: the clocks, uncertainties, OCV and corners, scan
+shift and ``ring_clk`` at 100 MHz, the port budgets, the macro powers for the
+IR analysis, 3% of drop per rail, the routing layers and the throughput
+goal. The level's own configuration adds the power goal. SLVT stays at most
+28% of cells, utilization stays planned at 56% and routed within a point of
+it, and every latency stays the same in cycles. Releases 1.0, 1.1 and 1.2
+are not touched.
+
+The RTL is release 1.1's, which is the frozen RTL with ECO 1's patch, and
+then a power patch of this level alone. The bench, the model and the
+vectors are the ECO level's, with ECO 1's test patch, and the output stays
+bit-exact against them. The level's
+mutants and equivalence run on the patched RTL.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout draws 66.21 mW on ``workload`` (r30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - SRAM clock edges (Liberty, 1.345 pJ on each edge of each macro)
+     - 25.66
+   * - SRAM power of the specification (2.0, 1.5 and 0.8 mW a macro)
+     - 13.10
+   * - SRAM leakage, input pins and output nets
+     - 1.30
+   * - registers on ``clk`` (11,530 flops)
+     - 12.83
+   * - ``clk`` tree (629 buffers)
+     - 5.59
+   * - logic and repair buffers
+     - 7.65
+   * - the rest (``ring_clk`` registers and tree, scan-enable tree)
+     - 0.08
+
+The logic alone, which is the total less the macros, draws 26.15 mW. The
+SRAMs' chip enables are high in 10.9% to 31.6% of the run, 1.93 macros' worth
+in all, so 20.2 mW of the macros' clock energy is spent in cycles without an
+access. The standard cells leak 0.07 mW at TT.
+
+Measures
+~~~~~~~~
+
+Each measure below is weighed by the saving that r30 predicts for it and by
+what it costs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - predicted saving
+     - cost
+     - taken
+   * - a clock gate for each SRAM, enabled by its chip enable
+     - 20.2 mW, less about 0.05 mW for the gates and their buffers
+     - nine ICGx1 cells and nine buffers (under 10 um2), an enable path
+       that now ends at a latch, and a clock-tree step of its own
+     - yes
+   * - SRAM inputs held still while the chip enable is low
+     - at most 0.25 mW (every switching of the input nets, busy cycles
+       included, and the macros' input-pin energy)
+     - a holding register or latch on up to 264 bits of each SRAM, each
+       register costing about 1.28 uW of clock energy, so 200 bits cost
+       more than the whole saving, and a stage on write data that has
+       under 20 ps of setup in the corner-row SRAMs
+     - no
+   * - clock gates for registers that load on an enable
+     - at most 8.5 mW (the 6,419 such flops on ``clk``), by the share of
+       cycles without a load, which r30 did not measure
+     - a gate for each enable, scan enable wired to each gate, a deeper
+       tree behind each gate with its own skew, and hold at each enable
+     - no, since the SRAM gates meet the goal with 6.8 mW to spare
+   * - smaller clock-tree buffers or larger clusters
+     - under 1 mW of the tree's 5.59 mW, since most of it drives the
+       register clock pins and their wires, which stay
+     - worse clock slew (the limit is 320 ps) and skew, and hold buffers
+     - no
+   * - Vt swaps for leakage
+     - under 0.07 mW
+     - setup slack
+     - no
+
+With the SRAM gates alone the version is predicted at 66.21 - 20.2 + 0.05,
+about 46.1 mW, 6.8 mW under the goal, an estimate that holds only as long as
+the macros' views charge their clock energy on every edge. The layout is new, so the logic's share
+moves a little too. The measure is judged on the placed and globally routed
+layout before detailed routing.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper puts an ICGx1 cell in front of its macro, enabled by the
+macro's own chip enable. The macro then gets a clock edge only in a cycle of
+an access. In every other cycle its output holds, as it does today with the
+chip enable low, so the function is unchanged. The macro keeps ``ce_in``.
+The gate's test enable is tied low, because no SRAM is scanned and its
+clock need not run in scan shift.
+
+Every chip enable now also ends at the gate's enable latch, which must see it
+before the gate's clock rises. None of the nine starts at a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - chip enable
+     - starts at
+   * - rate buffers
+     - a write from the ingress, or a read while the buffer holds words and
+       the read-ahead has room
+     - the ingress head register, the demultiplexer's count and the
+       buffer's level, all on ``clk``
+   * - line buffers
+     - ``sram_ce`` of the line stage
+     - a register
+   * - corner rows
+     - a fill write, or a read of a row that the tile needs
+     - the beat and fill-row registers
+   * - prefetch
+     - a word written from the frame-store response, or a read into the
+       read-ahead
+     - ``rsp_valid``, the registered ``fs_rd_rsp_valid``, and the level
+       registers
+
+The gate is clocked ahead of its macro by its own delay and the macro's
+buffer after it, about two tree levels, and the latch has a setup time of
+its own, so the enable has less time than it had at the macro's pin. Timing
+checks the enable at the gate's clock pin. The offset search below reads
+that check among the SRAM's inputs, and repair treats it as any other path.
+Hold at the latch is checked at the gate's own clock, which is no later
+than the macro's.
+
+In scan shift the test enable is low, so each gate follows its chip enable,
+which the shifting flops drive at random. The macros may then take random
+accesses, which no chain reads. Shift timing is at 100 MHz.
+
+In a core reset every chip enable is low, because the counts, levels and
+valid registers behind them are reset, so the gates close. The latch takes
+its value in each low phase of ``clk``, so the first access after a reset is
+clocked in its own cycle. A ring reset reaches no chip enable.
+
+In a stalled cycle the gate follows the chip enable like in any other. Some
+accesses go on during a stall, because the rate buffers' writes, the
+prefetch's writes and read-ahead and the corner-row fills do not stop for
+it. The chip enable is the same signal that the macro sampled before, so no
+access is added or lost.
+
+Clock tree behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage takes every SRAM clock pin off its net, hangs the SRAM
+on a register leaf at the offset that its paths call for, and fails when no
+register leaf lies under the pin's net. A gate's output net has no register
+leaf. Where an SRAM's clock net is driven by a clock gate, the gate therefore
+takes the SRAM's place in that search: the gate's clock pin comes off the
+net before the tree is built, and afterwards the gate is hung on the register
+tree beside the leaf nearest to it. The SRAM keeps a buffer of its own after
+the gate, of the leaf driver's size, so its pin sees a clock slew within
+60 ps at TT.
+
+The gate delays its SRAM by about one tree level, so it starts one level
+above the leaf's driver. The offset search then moves the gate up the
+branch, a level at a time, while the SRAM's inputs or the gate's enable miss
+the hold margin and their paths keep 30 ps of setup. Each SRAM still arrives
+within its window of the mean register arrival (at most 120 ps ahead at SS,
+75 ps at FF, and 40 ps behind). For a gated SRAM the window is also a
+stop, 10 ps inside its bounds: the search moves no gate that would take its
+SRAM more than 110 ps ahead at SS or 65 ps at FF, leaves any hold miss that
+this stops to hold repair, and keeps moving a gate whose SRAM starts more
+than 30 ps behind. It
+stops at the root. The step runs only where such a gate exists, so the
+released levels' trees are unchanged (their final DEFs rebuild byte for
+byte).
+
+Checks of the version
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see a gated clock edge, since the macro samples ``ce_in``
+as well, so a gate that opens too often changes no output. An own check
+runs the ``workload`` test on the version's RTL with the SRAM activity probe
+beside the bench and requires each macro's clock to rise exactly once in
+each cycle with its chip enable high (``make lp-sram-gating``). On release
+1.1's RTL, whose macros are clocked in every cycle, it fails. Sign-off's
+mutants of the version are drawn from the patched RTL and judged by the
+bench alone, so a mutant of a gate's enable or test enable would survive it
+and is argued with this check.
