@@ -77,6 +77,7 @@ signoff-levels: $(FINAL_GDS) $(FINAL_NETLIST)
 	done; \
 	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-fast-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-lp-checks || status=1; \
 	exit $$status
 
 ci-function:
@@ -152,12 +153,37 @@ $(FAST_DESIGN): $(FAST_DIR)/tree.sha
 
 fast-tree: $(FAST_DESIGN)
 
+# LOW-POWER VERSION
+# Release 1.1's sources with the ECO's test patch, then the power patch, which
+# holds the RTL changes for power of this level alone. The bench, model and
+# vectors stay as release 1.1 has them.
+LP_NAME := $(TOP)_lp
+LP_PATCH := eco/$(LP_NAME).patch
+LP_DIR := build/lp
+LP_TREE := $(LP_DIR)/tree
+LP_DESIGN := $(LP_DIR)/design.json
+
+.PHONY: lp-tree
+$(LP_DIR)/tree.sha: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(ECO_TEST_PATCH) $(LP_PATCH) scripts/eco_design.py,lp)
+
+$(LP_DESIGN): $(LP_DIR)/tree.sha
+	@rm -rf $(LP_TREE) && mkdir -p $(LP_TREE)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(LP_TREE)
+	patch -s -p1 --no-backup-if-mismatch -d $(LP_TREE) < $(ECO_PATCH)
+	$(if $(ECO_TEST_PATCH),patch -s -p1 --no-backup-if-mismatch -d $(LP_TREE) < $(ECO_TEST_PATCH))
+	patch -s -p1 --no-backup-if-mismatch -d $(LP_TREE) < $(LP_PATCH)
+	python3 scripts/eco_design.py $(LP_TREE) --out $@
+
+lp-tree: $(LP_DESIGN)
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/reports.mk
 -include tools/views.mk
 -include tools/eco.mk
 -include tools/fast.mk
+-include tools/lp.mk
 
 # SLVT SHARE
 # Counts the cells of a netlist or DEF by threshold flavour. The failing cases
@@ -212,13 +238,21 @@ ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF_OUT := build/signoff-eco1
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
-# The levels run one after the other on eight threads, since two runs side by
-# side outgrew the machine's memory (about 16 GB each).
-signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST) fast-layout
+# Four whole runs one after the other took about 4 h 30 min, so the levels
+# run two at a time, each on SIGNOFF_JOBS threads. Seven threads each ran out
+# of memory with two side by side (r15); at four each the peak stays under the
+# machine's 47 GB (r33).
+SIGNOFF_JOBS ?= 4
+signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST) fast-layout lp-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(FAST_SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) > build/signoff-eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff.log build/signoff-eco1.log; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(FAST_SIGNOFF_OUT) > build/signoff-fast.log 2>&1 & first=$$!; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(LP_SIGNOFF_OUT) > build/signoff-lp.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff-fast.log build/signoff-lp.log; \
 	exit $$status
 
 # The own checks of the ECO level, on its final netlist and layout.
@@ -265,6 +299,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-level
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory handoff-fast
+	$(MAKE) --no-print-directory handoff-lp
 
 handoff-eco: $(ECO_DB) $(ECO_SPEF) $(ECO_GDS) $(ECO_DESIGN)
 	$(MAKE) --no-print-directory handoff-level VIEWS_DB=$(ECO_DB) VIEWS_SPEF=$(ECO_SPEF) VIEWS_NETLIST=$(ECO_FINAL_NETLIST) \

@@ -21,11 +21,23 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+# An SRAM behind a clock gate of its own keeps it: the gate comes off the net
+# in its place and is hung on the register tree for the SRAM.
 set macro_net {}
+set sram_gates {}
 foreach inst $macros {
     set pin [$inst findITerm clk]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict set sram_gates [$inst getName] [$iterm getInst]
+            set pin [[$iterm getInst] findITerm CLK]
+        }
+    }
     dict set macro_net [$inst getName] [[$pin getNet] getName]
     $pin disconnect
+}
+if {[dict size $sram_gates]} {
+    puts "cts: [dict size $sram_gates] SRAMs behind clock gates of their own"
 }
 puts "cts: [llength $macros] SRAM clock pins taken off: [lsort -unique [dict values $macro_net]]"
 
@@ -249,7 +261,8 @@ proc driver_of {net} {
 }
 
 foreach inst $macros {
-    set pin [$inst findITerm clk]
+    set gate [expr {[dict exists $sram_gates [$inst getName]] ? [dict get $sram_gates [$inst getName]] : ""}]
+    set pin [expr {$gate eq "" ? [$inst findITerm clk] : [$gate findITerm CLK]}]
     set origin [$block findNet [dict get $macro_net [$inst getName]]]
     lassign [$pin getAvgXY] ok pin_x pin_y
     set best ""
@@ -269,7 +282,18 @@ foreach inst $macros {
         continue
     }
     set leaf_buffer [$best getInst]
-    $pin connect [[$leaf_buffer findITerm A] getNet]
+    set tree_net [[$leaf_buffer findITerm A] getNet]
+
+    # A gate delays its SRAM by about a tree level, so it starts one level
+    # above the leaf's driver. The SRAM then takes a buffer after the gate,
+    # which alone could not hold its pin's slew.
+    if {$gate ne ""} {
+        set parent [driver_of $tree_net]
+        if {$parent ne "" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+            set tree_net [[[$parent getInst] findITerm A] getNet]
+        }
+    }
+    $pin connect $tree_net
     insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell [[$leaf_buffer getMaster] getName] \
         -buffer_name sram_clk -net_name sram_clk
     puts [format "cts: %-36s beside %-28s %.1f um from its pin" [$inst getName] [[$best getNet] getName] [expr {$best_distance / double($dbu)}]]
@@ -319,11 +343,32 @@ proc clock_arrival {corner pin} {
     error "cts: no clk arrival at [get_full_name $pin]"
 }
 
+# A gated SRAM also keeps within its window of the mean register arrival,
+# 10 ps inside the routed bounds, and leaves to hold repair what that stops.
+set window_margin 10
+set window {ss {120 40} ff {75 40}}
+set register_mean {}
+if {[dict size $sram_gates]} {
+    foreach corner {ss ff} {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+            set sum [expr {$sum + [clock_arrival $corner $pin]}]
+            incr count
+        }
+        dict set register_mean $corner [expr {$sum / $count}]
+    }
+}
+
 set offset_lines [list [format "%-36s %8s %8s %8s %6s %9s %9s" sram "in hold" "in setup" "read" levels "shift ss" "shift ff"]]
 foreach inst $macros {
     set name [$inst getName]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set inputs [lsearch -all -inline -not -exact $inputs [get_pins $name/clk]]
+    set gate [expr {[dict exists $sram_gates $name] ? [dict get $sram_gates $name] : ""}]
+    if {$gate ne ""} {
+        lappend inputs [get_pins [get_full_name [get_cells [$gate getName]]]/ENA]
+    }
     set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set hold [pin_slack $inputs slack_min]
     set setup [pin_slack $inputs slack_max]
@@ -331,11 +376,21 @@ foreach inst $macros {
 
     # Tree nets above the SRAM's buffer, nearest first, with the arrival at
     # each net's driver
+    # A gated SRAM moves with its gate.
     set own ""
     foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set own [$iterm getInst] }
     }
-    set net [[$own findITerm A] getNet]
+    set own_input A
+    if {$gate ne ""} {
+        set own $gate
+        set own_input CLK
+    }
+    set net [[$own findITerm $own_input] getNet]
+    if {$gate ne ""} {
+        set sram_clock [get_pins $name/clk]
+        set start [dict create ss [clock_arrival ss $sram_clock] ff [clock_arrival ff $sram_clock]]
+    }
     set base_ss ""
     set chosen 0
     set chosen_net $net
@@ -355,16 +410,26 @@ foreach inst $macros {
         }
         set shift_ss [expr {$base_ss - $arrival_ss}]
         set shift_ff [expr {$base_ff - $arrival_ff}]
-        if {$hold + [lindex $chosen_shift 1] >= $hold_margin || $setup - $shift_ss < $sram_setup_reserve} break
+        set hold_met [expr {$hold + [lindex $chosen_shift 1] >= $hold_margin}]
+        if {$gate ne ""} {
+            set late [expr {[dict get $start ss] - [lindex $chosen_shift 0] - [dict get $register_mean ss] \
+                > [lindex [dict get $window ss] 1] - $window_margin}]
+            set hold_met [expr {$hold_met && !$late}]
+            foreach corner {ss ff} shift [list $shift_ss $shift_ff] {
+                set ahead [expr {[dict get $register_mean $corner] - ([dict get $start $corner] - $shift)}]
+                if {$ahead > [lindex [dict get $window $corner] 0] - $window_margin} { set hold_met 1 }
+            }
+        }
+        if {$hold_met || $setup - $shift_ss < $sram_setup_reserve} break
         set chosen $level
         set chosen_net $net
         set chosen_shift [list $shift_ss $shift_ff]
         set net [[[$driver getInst] findITerm A] getNet]
         incr level
     }
-    if {$chosen_net ne [[$own findITerm A] getNet]} {
-        [$own findITerm A] disconnect
-        [$own findITerm A] connect $chosen_net
+    if {$chosen_net ne [[$own findITerm $own_input] getNet]} {
+        [$own findITerm $own_input] disconnect
+        [$own findITerm $own_input] connect $chosen_net
     }
     lappend offset_lines [format "%-36s %8s %8s %8s %6d %9.1f %9.1f" $name \
         [format %.1f $hold] [format %.1f $setup] [format %.1f $read] $chosen {*}$chosen_shift]
