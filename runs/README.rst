@@ -324,6 +324,26 @@ the clocks are ideal.
      - not run
      - not run
      - not run
+   * - `r32 <r32_lp_layout.rst>`_
+     - 230eb1f
+     - low-power version: two first layouts, global routes judged by a power
+       estimate (45.5 mW), then routed with the ECO stage
+     - +12.8 on global routes (flow)
+     - 0.0
+     - +2.2 (flow, after the ECO stage)
+     - 0
+     - not run
+     - die 48,878; design 27,111 (56.64% of the core)
+   * - `r33 <r33_lp_signoff.rst>`_
+     - 230eb1f
+     - low-power version: whole sign-off, then again with its figures
+       recorded: SIGNOFF PASS at 45.82 mW
+     - +21.8
+     - 0.0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - die 48,878; 45.82 mW at TT, IR 1.10%
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to

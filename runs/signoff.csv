@@ -47,3 +47,19 @@ arbutus_dsc_fast,setup_slack_ns,0.013642
 arbutus_dsc_fast,synth_cells,78707
 arbutus_dsc_fast,timed_endpoints,68354
 arbutus_dsc_fast,wire_length_um,552676
+arbutus_dsc_lp,bench_cycles,12585
+arbutus_dsc_lp,bench_first_word_latency,23
+arbutus_dsc_lp,bench_pixels_per_cycle,2
+arbutus_dsc_lp,cell_area_um2,12941.8
+arbutus_dsc_lp,core_area_um2,47869.8
+arbutus_dsc_lp,die_area_um2,48878.1
+arbutus_dsc_lp,excepted_endpoints,9348
+arbutus_dsc_lp,exceptions,9
+arbutus_dsc_lp,hold_slack_ns,0.000784
+arbutus_dsc_lp,max_delays_ns,10.943
+arbutus_dsc_lp,period_ns,0.943
+arbutus_dsc_lp,power_mw,45.8175
+arbutus_dsc_lp,setup_slack_ns,0.021841
+arbutus_dsc_lp,synth_cells,78805
+arbutus_dsc_lp,timed_endpoints,68372
+arbutus_dsc_lp,wire_length_um,529578
