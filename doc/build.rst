@@ -1,10 +1,11 @@
 Building and testing Arbutus-DSC
 ================================
 
-Arbutus-DSC is built in three levels from one checkout: release 1.0's block
+Arbutus-DSC is built in four levels from one checkout: release 1.0's block
 ``arbutus_dsc``, ECO 1 (``arbutus_dsc_eco1``) as a stage on its routed
-database, and the 1.2 GHz grade (``arbutus_dsc_fast``) laid out from release
-1.1's outline, macros and pins. Everything is built in ``build/``. Stages are
+database, and the 1.2 GHz grade (``arbutus_dsc_fast``) and the low-power
+version (``arbutus_dsc_lp``), each laid out from release 1.1's outline,
+macros and pins. Everything is built in ``build/``. Stages are
 redone when the content of their inputs changes.
 
 Tests
@@ -18,19 +19,24 @@ targets, proves the placed netlist equal to the RTL and runs the early
 sign-off on the placed layout, and runs the own checks. It takes about 20
 minutes. It also applies the ECO's patch and its test patch, runs the
 patched model's tests, checks the ECO's vectors, and runs the ECO level's
-lock, design and bench. For the 1.2 GHz grade it builds its copy of the
-sources, runs its model tests and vectors, and its lock, design and bench.
-The grade's synthesis (about 15 minutes at high effort) and its early
-sign-off run outside CI, in ``make signoff``, to keep CI near 20 minutes.
+lock, design and bench. For the 1.2 GHz grade and the low-power version it
+builds each copy of the sources, runs its model tests and vectors, and its
+lock, design and bench, and for the version the check that each macro's
+clock rises only in the cycles with its chip enable high, with that check's
+failing case on release 1.1's RTL.
+The grade's and the version's synthesis and layout, and their early
+sign-off, run outside CI, in ``make signoff``, to keep CI near 20 minutes.
 
 Sign-off
 --------
 
 ``make signoff`` first checks that every command and Python module it calls
 is there (``make prerequisites``), then rebuilds everything from a clean
-checkout to the GDS: release 1.0, the ECO on its routed database, and the
-1.2 GHz grade. It runs the whole sign-off of each level in turn on eight
-threads, and then the own checks on each final netlist and routed database.
+checkout to the GDS: release 1.0, the ECO on its routed database, the
+1.2 GHz grade and the low-power version. It runs the whole sign-off of the
+levels two at a time, release 1.0 beside the ECO level and then the grade
+beside the version, each on ``SIGNOFF_JOBS`` threads (four), and then the own
+checks on each final netlist and routed database.
 ``make signoff SIGNOFF_RECORD=--release`` runs it under the release bars.
 
 With all three levels it took 3 hours and 5 minutes (r29). Building the
@@ -72,9 +78,10 @@ Make targets
    * - ``make early``
      - early sign-off on the placed DEF
    * - ``make signoff``
-     - whole sign-off of the three levels and the own checks on each final
+     - whole sign-off of the four levels and the own checks on each final
        layout
-   * - ``make ci-function``, ``ci-eco-function``, ``ci-fast-function``
+   * - ``make ci-function``, ``ci-eco-function``, ``ci-fast-function``,
+       ``ci-lp-function``
      - the sign-off's lock, design and bench of each level as CI runs them,
        with coverage and mutants for release 1.0
    * - ``make check-vectors``, ``make unit``
@@ -93,7 +100,7 @@ Make targets
      - the hand-off package in ``build/handoff/``: the views, the
        small-frame report, the routed net report at both corners and
        ``MANIFEST.csv``, checked; ``handoff-check-fails`` shows the check
-       failing
+       failing; ``make handoff`` builds all four levels' packages
    * - ``make small-frame-report``
      - the small configured frame on the RTL, with its traffic settings
    * - ``python3 model/make_cases.py``
@@ -121,6 +128,26 @@ Make targets
    * - ``make signoff-fast-checks``, ``make handoff-fast``
      - the grade's own checks and its hand-off package in
        ``build/fast/handoff/``
+   * - ``make lp-tree``, ``lp-synth``, ``lp-place``, ``lp-grt``, ``lp-route``,
+       ``lp-layout``
+     - the low-power version: its copy of the sources with the power patch
+       in ``build/lp/tree``, its synthesis, and the block's stages from
+       release 1.1's outline, macros and pins to the GDS, in ``build/lp/``
+   * - ``make lp-stage-activity LP_STAGE=7_grt``, ``make lp-stage-power``
+     - the workload's activity on the netlist of a stage before routing, and
+       the power estimate of that stage; ``POWER_DB`` and ``POWER_ACTIVITY``
+       name another layout to compare
+   * - ``make power-breakdown POWER_LEVEL=eco1``
+     - sign-off's power check of one routed level alone, split by SRAM, unit
+       and clock tree; ``power-breakdown-fails`` shows the split failing
+   * - ``make sram-activity``, ``make lp-sram-gating``
+     - each SRAM's access duty and idle input toggles on ``workload``, and
+       the version's gated-clock check; ``lp-sram-gating-fails`` shows it
+       failing on release 1.1
+   * - ``make lp-check-vectors``, ``make signoff-lp-checks``,
+       ``make handoff-lp``
+     - the version's model tests and vectors, its own checks and its
+       hand-off package in ``build/lp/handoff/``
    * - ``make prerequisites``
      - the commands and Python modules that ``make signoff`` needs, checked
        before its first stage; ``prerequisites-fails`` shows the check failing
@@ -149,11 +176,12 @@ Layout of the repository
    * - ``constraints/``, ``flow/``, ``scripts/``
      - SDC, layout scripts, own checks
    * - ``signoff/``
-     - sign-off configurations of the three levels, the locked limits and
+     - sign-off configurations of the four levels, the locked limits and
        the pending list
    * - ``eco/``
-     - ECO 1's patch to the released sources and its test patch, and the
-       planted faults of the ECO level and the grade
+     - ECO 1's patch to the released sources and its test patch, the
+       low-power version's power patch, and the planted faults of the ECO
+       level, the grade and the version
    * - ``tools/``
      - everything specific to the team's tools
    * - ``runs/``

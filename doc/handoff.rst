@@ -165,6 +165,21 @@ inside the block are 110 ps shorter (specification, 1.2 GHz speed grade).
 The grade is signed off with release 1.2. The README gives its figures and
 the runs behind them.
 
+Release 1.3: the low-power version
+----------------------------------
+
+Release 1.3 adds ``arbutus_dsc_lp``, release 1.1's function at 943 ps with
+its power on the workload at the typical corner at least 20% below release
+1.1's. Each SRAM's clock passes a clock gate of its own, which opens only in
+a cycle in which the SRAM's chip enable is high. The ports, registers,
+protocols and latencies in cycles are release 1.1's, and so are the die,
+core, pin shapes and pin order, held by sign-off against release 1.1's
+final layout. Placement, netlist and cell names are new, so its netlist,
+SPEF, Liberty and SDC are its own. ``make handoff`` builds its package in
+``build/lp/handoff``. The SRAM gates change nothing at the ports. In scan
+shift the gates follow the chip enables, so the SRAMs take accesses that no
+chain reads, as they did in release 1.1.
+
 What was checked, and what was not
 ----------------------------------
 

@@ -397,10 +397,77 @@ Release 1.2 closed the following:
   own check passing, and the three hand-off packages built from that layout
   (r29)
 
+Release 1.3
+-----------
+
+Release 1.3 adds the level ``arbutus_dsc_lp``, release 1.1's function at
+943 ps with its power on ``workload`` at the typical corner at least 20%
+under release 1.1's 66.19 mW, so at most 52.9 mW. It is a new layout in
+release 1.1's die, core, pin shapes and pin order, and releases 1.0, 1.1 and
+1.2 are not changed: their final DEFs rebuild byte for byte (r32).
+
+Release 1.1's routed layout was read by power first (r30). Of its 66.21 mW,
+40.06 mW is the macros', 13.10 mW from the specification's figures and the
+rest from their Liberty, which charges 1.345 pJ on every clock edge whether
+or not the chip enable is high. The chip enables are high in 10.9% to 31.6%
+of the run, so 20.2 mW of that energy falls in cycles without an access.
+The specification's section on the version weighs five measures against
+these figures and takes one: a clock gate in front of each SRAM, enabled by
+its chip enable, with the tree stage hanging each gate on the register tree
+in its SRAM's place. Its review added cases 35 to 42 to the review table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result (r33)
+     - status
+   * - core clock at SS
+     - 943 ps, setup uncertainty 30 ps, 5% OCV
+     - +21.8 ps, TNS 0
+     - met
+   * - hold at FF
+     - 8 ps uncertainty
+     - +0.8 ps
+     - met
+   * - scan shift at 100 MHz
+     - ``shift`` mode at both corners, all chains
+     - setup +680 ps, hold +0.8 ps; shift through all 16 chains (r32)
+     - met
+   * - power at TT on ``workload``
+     - at most 52.9 mW
+     - 45.82 mW (logic alone 25.90 mW, macros 19.91 mW)
+     - met (SRAM power is an estimate from the specification's figures and
+       the macros' Liberty)
+   * - static IR drop
+     - 3% per rail
+     - VDD 1.10%, VSS 1.10%
+     - met
+   * - outline and pins
+     - release 1.1's die, core, pin shapes and pin order
+     - 0 changes; routed utilization 56.64%
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 5.5%
+     - met
+   * - throughput and latency
+     - at least 1.99 pixels a cycle; latencies as release 1.1
+     - 2.00; first word after 23 cycles
+     - met
+   * - functional sign-off checks
+     - bench, coverage, mutants, gate-level simulation, equivalence
+     - all pass, 27 of 30 mutants, 19 of 20 control
+     - met
+
+Still open at this point are one ``make signoff`` of all four levels under
+the release bars from a clean checkout, and the version's hand-off package.
+
 Known weaknesses
 ----------------
 
-These weaknesses are known at release 1.2, each with the run that shows it.
+These weaknesses are known at release 1.3, each with the run that shows it.
 
 - The 1.2 GHz grade has little margin: hold +1.1 ps at FF, the worst slew
   305.3 ps against 320 ps on a scan-enable pin whose buffer serves 32 loads,
@@ -459,3 +526,11 @@ These weaknesses are known at release 1.2, each with the run that shows it.
   cycles at 943 ps and 4,045 at 833 ps. Counts compare only at one period,
   and the ``workload`` run, whose ready and valid are always high, gives the
   same figures at both (r31).
+- The low-power version passes hold at FF by 0.8 ps, on a scan link from the
+  configuration image into the calibration fetch (r33). Its saving rests on
+  the macros' generated views, which charge the same energy on every clock
+  edge at all three sizes, so it is an estimate (r30).
+- The bench cannot see a gated SRAM clock edge, because each macro samples
+  its chip enable as well, so a mutant that opens a gate too often changes
+  no output. The own gated-clock check counts each macro's clock edges
+  against its chip-enable cycles instead (r32).

@@ -1463,8 +1463,8 @@ are not touched.
 The RTL is release 1.1's, which is the frozen RTL with ECO 1's patch, and
 then a power patch of this level alone. The bench, the model and the
 vectors are the ECO level's, with ECO 1's test patch, and the output stays
-bit-exact against them. The level's
-mutants and equivalence run on the patched RTL.
+bit-exact against them. The level's mutants and equivalence run on the
+patched RTL.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1642,3 +1642,12 @@ each cycle with its chip enable high (``make lp-sram-gating``). On release
 mutants of the version are drawn from the patched RTL and judged by the
 bench alone, so a mutant of a gate's enable or test enable would survive it
 and is argued with this check.
+
+Result
+~~~~~~
+
+The globally routed layout was estimated at 45.5 mW (r32), and the routed
+one drew 45.82 mW in sign-off's power check, 30.8% under release 1.1 and
+7.1 mW under the goal (r33). The macros drew 19.91 mW against 40.06 mW, and
+the logic alone 25.90 mW against 26.15 mW. Setup has 21.8 ps at SS and hold
+0.8 ps at FF.
