@@ -240,8 +240,8 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
 # Four whole runs one after the other took about 4 h 30 min, so the levels
 # run two at a time, each on SIGNOFF_JOBS threads. Seven threads each ran out
-# of memory with two side by side (r15); at four each the peak stays under the
-# machine's 47 GB (r33).
+# of memory with two side by side (r15). At four each the peak was 47.8 GB of
+# the machine's 48.3 GB (r34), so nothing else may run beside them.
 SIGNOFF_JOBS ?= 4
 signoff-runs: $(FINAL_GDS) $(FINAL_NETLIST) $(ECO_GDS) $(ECO_FINAL_NETLIST) fast-layout lp-layout
 	@status=0; \

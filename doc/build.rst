@@ -39,7 +39,11 @@ beside the version, each on ``SIGNOFF_JOBS`` threads (four), and then the own
 checks on each final netlist and routed database.
 ``make signoff SIGNOFF_RECORD=--release`` runs it under the release bars.
 
-With all three levels it took 3 hours and 5 minutes (r29). Building the
+With all four levels, two at a time, it took 3 hours and 5 minutes (r34):
+16 minutes to build the four levels, 79 and 77 minutes for the two pairs of
+sign-off runs, and the own checks after them. Two runs side by side peaked
+at 47.8 GB of the machine's 48.3 GB, so nothing else should run beside
+them. With three levels in turn it also took 3 hours and 5 minutes (r29). Building the
 three levels took 11 minutes, their sign-off runs 50, 54 and 56 minutes, and
 the own checks 13 minutes. With two levels it took about two hours (r21: 7
 minutes to build both, 51 for release 1.0's run and 50 for the ECO level's,

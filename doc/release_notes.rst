@@ -461,8 +461,12 @@ in its SRAM's place. Its review added cases 35 to 42 to the review table.
      - all pass, 27 of 30 mutants, 19 of 20 control
      - met
 
-Still open at this point are one ``make signoff`` of all four levels under
-the release bars from a clean checkout, and the version's hand-off package.
+Release 1.3 is commit 20bc70c. ``make signoff SIGNOFF_RECORD=--release``
+on a clean checkout of it rebuilt all four levels in 16 minutes, with final
+DEFs equal to those of the working build and, for the three released levels,
+to r29's. It gave SIGNOFF PASS on each level under the release bars, every
+own check passed, and it ended with status 0 after 3 hours and 5 minutes.
+``make handoff`` then built the four packages (r34).
 
 Known weaknesses
 ----------------
@@ -530,6 +534,9 @@ These weaknesses are known at release 1.3, each with the run that shows it.
   configuration image into the calibration fetch (r33). Its saving rests on
   the macros' generated views, which charge the same energy on every clock
   edge at all three sizes, so it is an estimate (r30).
+- Two whole sign-off runs side by side on four threads each, as
+  ``make signoff`` runs them, peaked at 47.8 GB of the machine's 48.3 GB
+  (r34), so nothing else may run beside them.
 - The bench cannot see a gated SRAM clock edge, because each macro samples
   its chip enable as well, so a mutant that opens a gate too often changes
   no output. The own gated-clock check counts each macro's clock edges

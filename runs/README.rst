@@ -344,6 +344,17 @@ the clocks are ideal.
      - 0
      - 0
      - die 48,878; 45.82 mW at TT, IR 1.10%
+   * - `r34 <r34_release_1_3.rst>`_
+     - 20bc70c
+     - all four levels from a clean checkout under the release bars:
+       SIGNOFF PASS on each, own checks pass, four hand-off packages
+       (release 1.3)
+     - 0.0 (release level +31.8; ECO level +13.6; grade +13.6; version +21.8)
+     - 0.0
+     - +0.8 (FF, version; +1.1 grade; +8.5 released levels)
+     - 0
+     - 0 (all four levels)
+     - die 48,878; version 45.82 mW at TT
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
