@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import sys
 from dataclasses import dataclass, field
@@ -8,7 +9,7 @@ import numpy as np
 
 from arbutus import (Core, Image, decode_slice, encode_slice, frame_stream, max_frame_words,
                      pack_image, rgb_to_ycocg, write_calibration)
-from arbutus.codec import slice_bit
+from arbutus.codec import GROUP_BITS, MUX_BITS, slice_bit
 from arbutus.correction import BEAT_BYTES, corner_grid
 
 CAL_BASE = 0x0100000
@@ -206,6 +207,11 @@ def case_definition(name):
         width, height = 48, 16
         image = make_image(width, height, True, True, rc_default(), table_a)
         case = Case(name, image, natural_frames(505, width, height, 3, busy=True))
+        # From line 4 down frame 1 is grey with one code of dither, which keeps
+        # the fullness in the padding band to the end of the slices. Frame 2's
+        # first word waits at the ingress while a lane asks for its last mux
+        # words, and a padding word that the lane does not take must not starve it.
+        dither_field(case.frames[1], 4, image)
     elif name == "escape":
         # Overdrive stays off so the clean frame does not depend on the corrupt one.
         width, height = 48, 8
@@ -231,6 +237,37 @@ def case_definition(name):
 def slice_pixels(frame, lane, width):
     return [[rgb_to_ycocg(*map(int, frame[y, lane * width + x])) for x in range(width)]
             for y in range(frame.shape[0])]
+
+
+def overruns_padding(lanes):
+    """True when a lane's last mux-word requests follow a group that sees a
+    fullness below 21 but takes no padding word, and its last stream word
+    holds less than a mux word of fill. In phase 1 of that group the stall
+    request counts a padding word that the frame does not hold. The shorter
+    lane is filled out with zero words, so only the longer one can end this
+    way."""
+    words = max(len(code.words) for code in lanes)
+    for code in lanes:
+        fill = 64 * words - MUX_BITS * len(code.mux_order)
+        before = [0] + code.fullness[:-1]
+        for group in range(len(code.cost) - 1):
+            last_requests = code.taken[group + 1] == code.taken[-1]
+            if fill < MUX_BITS and last_requests and before[group] < 21 \
+                    and before[group] + code.cost[group] >= GROUP_BITS:
+                return True
+    return False
+
+
+def dither_field(frame, first_line, image):
+    """Grey with one code of dither from first_line down. The dither seed is
+    the first from 0 with which the frame overruns_padding."""
+    for seed in itertools.count():
+        dither = np.random.default_rng(seed).random(frame[first_line:, :, 0].shape) < 0.5
+        frame[first_line:] = (512 + dither)[..., None]
+        lanes = [encode_slice(slice_pixels(frame, lane, image.slice_width), image)
+                 for lane in range(2)]
+        if overruns_padding(lanes):
+            return seed
 
 
 def inject_escape(code, image):

@@ -188,6 +188,7 @@ module arbutus_dsc (
     .rb_starve      (rb_starve),
     .dec_frame_done (dec_frame_done),
     .dec_stall_req  (dec_stall_req),
+    .stall          (stall_q[1:0]),
     .out_frame_done (out_frame_done),
     .wb_idle        (wb_idle),
     .cfg_valid      (cfg_valid),

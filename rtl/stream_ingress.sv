@@ -20,6 +20,7 @@ module stream_ingress (
   // FRAME SEQUENCING
   input  logic [1:0]  dec_frame_done,
   input  logic [1:0]  dec_stall_req,
+  input  logic [1:0]  stall,          // registered stall of each lane
   input  logic        out_frame_done,
   input  logic        wb_idle,
   input  logic        cfg_valid,
@@ -148,8 +149,10 @@ module stream_ingress (
 
   // Zero words go only to a lane that is held for want of data. A lane that
   // merely reads ahead at the end of a frame would otherwise flag a clean
-  // stream as corrupt.
-  assign rb_starve[0] = words_wanted & dec_stall_req[0] & ~dec_frame_done[0] & rb_empty[0] & (rb_full[1] | sof_waiting);
-  assign rb_starve[1] = words_wanted & dec_stall_req[1] & ~dec_frame_done[1] & rb_empty[1] & (rb_full[0] | sof_waiting);
+  // stream as corrupt. The request counts as want of data only while the lane
+  // is stalled. In phase 1 it counts a padding word that may not be needed,
+  // and only the stalled phase 2 or fill knows the exact count.
+  assign rb_starve[0] = words_wanted & stall[0] & dec_stall_req[0] & ~dec_frame_done[0] & rb_empty[0] & (rb_full[1] | sof_waiting);
+  assign rb_starve[1] = words_wanted & stall[1] & dec_stall_req[1] & ~dec_frame_done[1] & rb_empty[1] & (rb_full[0] | sof_waiting);
 
 endmodule

@@ -44,6 +44,7 @@ module stream_ingress_tb;
     .rb_starve      (rb_starve),
     .dec_frame_done (dec_frame_done),
     .dec_stall_req  (dec_stall_req),
+    .stall          (stall),
     .out_frame_done (out_frame_done),
     .wb_idle        (wb_idle),
     .cfg_valid      (cfg_valid),
@@ -138,6 +139,7 @@ module stream_ingress_tb;
   int   starved_pulses [2];
   logic [1:0] wants;
   logic [1:0] dec_stall_req = 2'b00;
+  logic [1:0] stall = 2'b00;                // registered, as in the pipeline
   logic       advance;
   int   output_delay = 0;
   logic decoding = 1'b0;
@@ -162,6 +164,12 @@ module stream_ingress_tb;
               && !(wants[0] && !rb_word_valid[0]) && !(wants[1] && !rb_word_valid[1]);
     rb_word_pop = advance ? wants : 2'b00;
     dec_stall_req = wants & ~rb_word_valid;
+  end
+
+  // Both lanes share one stall, which the pipeline registers from their
+  // requests.
+  always @(posedge clk) begin
+    stall <= rst ? 2'b00 : {2{|dec_stall_req}};
   end
 
   always @(posedge clk) begin
