@@ -324,7 +324,7 @@ is applied and the frame-store bases swap, so every frame runs with one
 configuration.
 
 Once both lanes have decoded the last group of the frame, later words are
-taken and dropped up to the next word with ``strm_sof`` high. A frame that
+taken and dropped at one a cycle, up to the next word with ``strm_sof`` high. A frame that
 ends early is handled as described under Contention and ordering.
 
 Calibration read
@@ -427,6 +427,8 @@ synchronizers and complete a four-phase handshake:
    The core raises its acknowledge in both cases.
 4. The ring side drops the request, the core drops the acknowledge, and
    ``commit_pending`` clears when the ring side sees the acknowledge low.
+   ``commit_pending`` falls within ten ``ring_clk`` cycles after the core
+   takes the image.
 
 A commit made when no stream arrives stays pending, because the image is only
 applied at a frame boundary. A refused image counts as not applied, so it does
@@ -516,14 +518,15 @@ on a core reset, which leaves ``config_valid`` low.
      - the last image the core took was refused
    * - 3
      - ``stream_error``
-     - an escape or a starved rate buffer was seen since the last accepted
-       commit
+     - an escape or a starved rate buffer was seen since the core last took
+       an image
    * - 4
      - ``config_valid``
      - the core holds an applied image since its last reset
    * - 5
      - ``frame_active``
-     - the core is inside a frame
+     - from the start of a frame, when its first word is taken, until its
+       last word has left the pixel port
    * - 15:6
      -
      - read as zero
@@ -535,7 +538,8 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Both are
-asynchronous inputs, and each clock must run while its reset is low. Each
+asynchronous inputs, and each clock must run while its reset is low.
+``ring_clk`` may stop while ``commit_pending`` is low. Each
 reset passes through its own synchronizer and then two plain flops, whose
 output resets the domain and gates its handshake outputs. A domain therefore
 enters reset on the second or third edge of its clock after the input falls,
@@ -565,14 +569,14 @@ between clock edges.
    * - after reset
      - stream words are taken and dropped up to the next ``strm_sof``, which
        waits until an image has been applied
-     - a commit works as before
+     - a commit works as before, and ``ring_data_out`` shows the live status
+       from the ring's first edge out of reset
 
 No port accepts a transfer while the logic behind it is in reset. Because the
 fabric's read channels are reset with the core (see Integration notes), no
 calibration or frame-store response is outstanding when a core reset ends. The host must commit an image
-again after every core reset. A request left pending by the ring side across a
-core reset is applied at the first frame boundary after it, and serves as that
-commit.
+again after every core reset. A request that the ring side still holds at a
+core reset is applied at the first frame boundary after it.
 
 Scan
 ----
@@ -650,14 +654,17 @@ resource.
        committed image. Otherwise the image is not applied. The host cannot
        tell which, so it commits again.
    * - core reset while a request is pending
-     - The request stays. The core applies it at the first boundary after the
-       reset.
+     - A request that the ring side still holds at a core reset is applied at
+       the first boundary after it. One whose acknowledge the ring side has
+       already seen is complete, its image is cleared with the reset, and the
+       host commits again once ``commit_pending`` is low.
    * - stream words after the last decoded group
-     - Taken and dropped up to the next word with ``strm_sof``.
+     - Taken and dropped at one a cycle, up to the next word with ``strm_sof``.
    * - ``strm_sof`` in mid-frame
      - The current frame is ended. The word with ``strm_sof`` waits, the
-       lanes whose rate buffers run empty are fed zero words, and
-       ``stream_error`` is set. The frame leaves the pixel port at its full
+       lanes that then want a word are fed zero words, and ``stream_error``
+       is set. A cut inside words that no lane needs (the shorter slice's
+       zero words, the fill of a lane's last word) sets nothing. The frame leaves the pixel port at its full
        length with wrong pixels, and the new frame starts after the drain.
    * - rate buffer empty while the other is full
      - The empty buffer feeds its lane zero words and ``stream_error`` is set,

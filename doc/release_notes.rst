@@ -454,7 +454,9 @@ in its SRAM's place. Its review added cases 35 to 42 to the review table.
      - met
    * - throughput and latency
      - at least 1.99 pixels a cycle; latencies as release 1.1
-     - 2.00; first word after 23 cycles
+     - 2.00; first word 23 cycles after the last input that it needs (its
+       first stream words, corner rows 0 and 1 and, with overdrive, the first
+       frame-store response)
      - met
    * - functional sign-off checks
      - bench, coverage, mutants, gate-level simulation, equivalence

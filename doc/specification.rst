@@ -110,8 +110,8 @@ Pixels are coded in YCoCg-R. For RGB components of 10 bits:
 - ``Co = co + 1024`` and ``Cg = cg + 1024`` (11 bits, offset binary)
 
 The inverse is ``t = Y - (cg >> 1)``, ``G = cg + t``, ``B = t - (co >> 1)``,
-``R = co + B``, with each result clamped to 0..1023. Shifts are arithmetic. Y
-has the range 0..1023 and Co and Cg 0..2047, so a YCoCg pixel is 32 bits. Each
+``R = co + B``. R, G and B are each clamped to 0..1023 at the end, so R is
+formed from the unclamped B. Shifts are arithmetic. Y has the range 0..1023 and Co and Cg 0..2047, so a YCoCg pixel is 32 bits. Each
 component has a midpoint, 512 for Y and 1024 for Co and Cg.
 
 Groups and substreams
@@ -195,7 +195,7 @@ bits, the sum of its three units. After each group:
 
 - ``F = F + cost - 24`` (24 bits a group at 8 bits a pixel)
 - if F is now below 0, the demultiplexer drops one whole 48-bit mux word of
-  padding and F is increased by 48
+  padding and F is increased by 48. Its content is ignored.
 - if F is now above ``rc_model_size``, it is set to ``rc_model_size``
 
 The ``qp`` of the next group is found from F:
@@ -266,7 +266,7 @@ every unit into an escape. Two rules keep the block running:
   first word is waiting at the ingress, an empty rate buffer gives zero words
   to its lane instead of stalling, and ``stream_error`` is set.
 - Words that arrive after both lanes have decoded the last group of the frame
-  are taken and dropped, up to the next word with ``strm_sof``.
+  are taken and dropped at one a cycle, up to the next word with ``strm_sof``.
 
 A corrupt frame can therefore cost one frame of wrong pixels but never stops
 the block.
@@ -397,7 +397,7 @@ Corner row r is stored from byte address ``cal_base + 16 x r x B``, where
 ``B = 1 + ceil((C - 1) / 3)`` beats of 128 bits (161 at full width). Beat 0
 holds corner 0 absolutely, in bits 62:0. Each later beat j holds deltas for
 corners 3j-2, 3j-1 and 3j in bits 41:0, 83:42 and 125:84. Deltas past the last
-corner are ignored.
+corner are ignored. Other bits of a beat are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -652,17 +652,17 @@ signed. Bits that the table does not name are ignored.
      - the last image the core took was refused
    * - 3
      - ``stream_error``
-     - an escape or a starved rate buffer was seen since the core last applied an image
+     - an escape or a starved rate buffer was seen since the core last took an image
    * - 4
      - ``config_valid``
      - the core holds an applied image since its last reset
    * - 5
      - ``frame_active``
-     - the core is inside a frame
+     - from the start of a frame, when its first word is taken, until its last word has left the pixel port
 
 ``commit_refused`` is cleared by the next accepted commit. ``config_error``
-and ``stream_error`` are cleared when the core applies an image and by a core
-reset. Bits 15:6 read as zero. Status bits from the core are synchronized into ``ring_clk`` one by one. Each
+is cleared when the core applies an image, ``stream_error`` when it takes one,
+applied or refused, and both by a core reset. Bits 15:6 read as zero. Status bits from the core are synchronized into ``ring_clk`` one by one. Each
 is a level, so a bit may be seen one ring cycle before or after another.
 
 Frames and resets
@@ -694,9 +694,11 @@ synchronously and gates its handshake outputs. Both therefore enter reset on
 the same clock edge, and no handshake output changes between edges.
 
 A domain leaves reset on the fourth edge of its clock after its reset input
-rises (two synchronizer stages and two plain flops), so the first edge that can
-move a word is the fifth. The core shows this by raising ``strm_ready`` and the
-other ready outputs. The ring has no ready, so the host must not shift or
+rises (two synchronizer stages and two plain flops). ``strm_ready`` comes from
+a flop that is set on the first edge out of reset, so the first stream
+transfer is on the sixth edge after ``rst_n`` rises, or on the seventh when a
+synchronizer takes a cycle more. The response readies rise as the reset ends.
+The ring has no ready, so the host must not shift or
 commit before the fifth ``ring_clk`` edge after ``ring_rst_n`` rises. A shift
 before then is lost.
 
