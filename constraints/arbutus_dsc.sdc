@@ -41,12 +41,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # CASE ANALYSIS
-# scan_en selects the scan data and opens every clock gate through its test
-# enable, so each mode holds it at its own value.
+# scan_en is held low in functional operation. In shift it stays free, so that
+# its paths to the scan flops and to the clock gates' test enables are timed.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en] ;# no shifting in functional operation
-} elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en] ;# chains shift with all gates open
 }
 
 # PORT ELECTRICALS
@@ -75,6 +73,12 @@ if {$mode eq "shift"} {
 }
 set scan_budget [expr {0.4 * $clk_period}]
 set ring_budget [expr {0.4 * $ring_period}]
+
+# The flow times both corners in one session, where ring_clk's mean arrival
+# at FF reads about 18 ps later than sign-off's, which times each corner
+# alone (r35). Hold repair on every input timed against ring_clk therefore
+# works to 30 ps more than sign-off asks, in mode flow only.
+set ring_hold_margin [expr {$mode eq "flow" ? -30 : 0}]
 
 # Stream (west)
 set stream_in [get_ports {strm_valid strm_sof strm_data[*]}]
@@ -109,7 +113,7 @@ set_output_delay {*}$core -min 0 $pixel_out
 # Configuration ring (south)
 set ring_in [get_ports {ring_data_in[*] ring_shift ring_commit}]
 set_input_delay {*}$ring -max $ring_budget $ring_in
-set_input_delay {*}$ring -min 0 $ring_in
+set_input_delay {*}$ring -min $ring_hold_margin $ring_in
 set_output_delay {*}$ring -max $ring_budget [get_ports {ring_data_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_data_out[*]}]
 
@@ -117,7 +121,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_data_out[*]}]
 # Chains 0 to 10 are stitched through the clk registers and chains 11 to 15
 # through the ring_clk registers, so each port is timed against its chain's
 # clock.
-set scan_core [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
                           scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
@@ -128,9 +132,27 @@ set_input_delay {*}$core -min 0 $scan_core
 set_output_delay {*}$core -max $scan_budget $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
 set_input_delay {*}$ring -max $ring_budget $scan_ring
-set_input_delay {*}$ring -min 0 $scan_ring
+set_input_delay {*}$ring -min $ring_hold_margin $scan_ring
 set_output_delay {*}$ring -max $ring_budget $scan_ring_out
 set_output_delay {*}$ring -min 0 $scan_ring_out
+
+# Scan enable (south)
+# scan_en reaches the registers and clock gates of both clocks, so it carries
+# an input delay on each, and each load is timed against its own clock. In
+# shift both clocks come from the tester, which moves scan_en between their
+# edges. The arrival on one clock at the other clock's loads is no crossing
+# and is bounded by the budget's period alone.
+# A flow session reads the constraints again once the tree stands. The first
+# reading's ring_clk delay is then removed, or it would stay beside the new one.
+set scan_enable [get_ports scan_en]
+if {[info exists ::scan_enable_read]} {
+    unset_input_delay -clock ring_clk $scan_enable
+}
+set ::scan_enable_read 1
+set_input_delay {*}$core -max $scan_budget $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$ring -max $ring_budget -add_delay $scan_enable
+set_input_delay {*}$ring -min $ring_hold_margin -add_delay $scan_enable
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. The crossings are the commit request and
@@ -143,6 +165,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $func_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan_en against the other clock's loads: see the scan enable above.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk] $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk] $shift_period
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n reach only the asynchronous clears of their reset_sync,

@@ -304,9 +304,11 @@ Results
        40% of 833 ps, which would leave the tree 414 ps across the core.
      - low
      - None needed. The constraints hold ``scan_en`` at 0 in ``func`` by case
-       analysis, so the tree is timed in ``shift`` alone. Stated, with the 32
-       loads kept.
-     - sign-off timing of the grade in both modes (r26)
+       analysis and leave it free in ``shift``, so the tree is timed in
+       ``shift`` alone, against 40% of the 10 ns period on each clock. Stated,
+       with the 32 loads kept.
+     - sign-off timing of the grade in ``shift`` at both corners, with the
+       paths from ``scan_en`` (r36)
    * - 28
      - The reserve stage was not shown to close the class it is kept for.
        "At least 81 ps" rounded 81.4 ps the wrong way, the split of the

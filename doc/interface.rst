@@ -234,9 +234,9 @@ of the 10 ns period.
    * - ``scan_en``
      - in
      - 1
-     - ``clk``
+     - ``clk`` and ``ring_clk``
      - south
-     - 377 (40%)
+     - 4,000 (40%) on each, in ``shift``; held low in ``func``
    * - ``scan_in[10:0]``
      - in
      - 11
@@ -582,7 +582,9 @@ Scan
 ----
 
 In ``shift`` mode ``scan_en`` is high, both clocks run at 100 MHz and every
-clock gate is open through its test enable. There are 16 chains of ASAP7 SDFH
+clock gate is open through its test enable. ``scan_en`` is timed in ``shift``
+against 40% of the period of each clock, to the scan flops and clock gates of
+that clock, at both corners. There are 16 chains of ASAP7 SDFH
 flops, which have only an inverted output, so a chain may invert its data.
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` on one clock, shared
 between the clocks in proportion to their flops:
@@ -667,8 +669,9 @@ resource.
        zero words, the fill of a lane's last word) sets nothing. The frame leaves the pixel port at its full
        length with wrong pixels, and the new frame starts after the drain.
    * - rate buffer empty while the other is full
-     - The empty buffer feeds its lane zero words and ``stream_error`` is set,
-       so a corrupt frame cannot stop the block. A frame that is only short of
+     - The empty buffer feeds its lane zero words while the lane is held for
+       want of data, and ``stream_error`` is set, so a corrupt frame cannot
+       stop the block. A frame that is only short of
        words, with no ``strm_sof`` waiting, simply waits for them.
    * - calibration or frame-store responses after a core reset
      - None can be outstanding, because the fabric's read channels are reset

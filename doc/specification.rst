@@ -264,7 +264,10 @@ every unit into an escape. Two rules keep the block running:
 
 - When a rate buffer is empty and the other is full, or when the next frame's
   first word is waiting at the ingress, an empty rate buffer gives zero words
-  to its lane instead of stalling, and ``stream_error`` is set.
+  instead of stalling to a lane that is held for want of data, and
+  ``stream_error`` is set. A lane is held for want of data only while the
+  registered stall is up and the lane still needs a word, a padding word
+  included, so a lane that has every word of a valid frame is never fed one.
 - Words that arrive after both lanes have decoded the last group of the frame
   are taken and dropped at one a cycle, up to the next word with ``strm_sof``.
 
@@ -722,8 +725,11 @@ core keeps running with its active configuration.
 Modes
 ~~~~~
 
-In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock
-gate is open through its test enable. Full scan uses ASAP7's SDFH flops, which
+In ``shift`` mode ``scan_en`` is 1 while the chains shift, both clocks run at
+100 MHz and every clock gate is open through its test enable. The constraints
+hold ``scan_en`` at 0 in ``func`` and leave it free in ``shift``, where it is
+timed against 40% of the period on each clock, to the scan flops and clock
+gates of that clock. Full scan uses ASAP7's SDFH flops, which
 have only QN, so chains invert. The 16 chains are shared between the clocks
 in proportion to their flops, 11 in ``clk`` (chains 0 to 10, 11,472 of its
 11,474 flops) and 5 in ``ring_clk`` (chains 11 to 15, 4,754 of its 4,756), so no chain crosses clocks
@@ -935,8 +941,7 @@ figures that follow the period change with it: the scan ports in ``func``
 on the reset release (one core period, now 833 ps). In ``func`` the
 constraints hold ``scan_en`` at 0 by case analysis, because it selects the
 scan data and opens every clock gate. The scan-enable tree is therefore
-timed in ``shift`` alone, at 100 MHz. Sign-off times the grade in both modes
-at every corner (r26).
+timed in ``shift`` alone, at 100 MHz, as in the block (Modes).
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
@@ -1433,7 +1438,7 @@ routes it met 833 ps with +13.4 ps of setup and +5.1 ps of hold but missed
 the band (r23). Area, not timing, was then the binding limit. r24 took it
 back at its sources, by synthesis at high effort with a pinned gate order,
 scan-enable buffers of 32 loads, repair priced for area and hold repair that
-stops at its margins. The scan-enable tree is timed at 100 MHz alone, and at
+stops at its margins. The scan-enable tree is timed in ``shift`` alone, and at
 64 loads the router could not keep its drivers within the slew margin (r24).
 About 100 um2 is left for any later closure, so the write stage above would
 take half of it before its hold buffers.
