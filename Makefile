@@ -59,7 +59,7 @@ early-synth: $(SYNTH_NETLIST)
 # final netlist and database. Every step runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?=
-FINAL_CHECKS := check-floorplan-final four-state net-report clock-report views-check
+FINAL_CHECKS := check-floorplan-final four-state net-report clock-report scan-enable-report views-check
 
 # What the run needs is checked first, so that a missing command or Python
 # module stops it before its first stage rather than hours later.
@@ -264,7 +264,7 @@ signoff-eco-checks: $(ECO_GDS) $(ECO_FINAL_NETLIST)
 	for check in eco-check-floorplan-final eco-four-state eco-check-vectors; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	for check in net-report clock-report; do \
+	for check in net-report clock-report scan-enable-report; do \
 	    $(MAKE) --no-print-directory $$check ROUTED_DB=$(ECO_DB) ROUTED_SPEF=$(ECO_SPEF) REPORTS_DIR=$(ECO_DIR)/reports \
 	        || { echo "make signoff: $$check of the ECO failed"; status=1; }; \
 	done; \

@@ -96,10 +96,15 @@ Make targets
    * - ``make net-report``, ``make clock-report``
      - the routed reports on the stall and shared-value nets and on the
        clock trees, at both corners, each with a ``-fails`` target
+   * - ``make scan-enable-report``
+     - the routed report on the paths from ``scan_en`` to every SE pin of the
+       scan flops and clock gates in mode ``shift``, setup at SS and hold at
+       FF, with a ``-fails`` target
    * - ``make views``, ``make views-check``
      - the hand-off views in ``build/views/`` (GDS, LEF, netlist, SPEF,
-       Liberty at SS, FF and the typical corner, SDC of each mode, pin order)
-       and their check, with ``views-check-fails``
+       Liberty of mode ``func`` at SS, FF and the typical corner and of mode
+       ``shift`` at SS and FF, SDC of each mode, pin order) and their check,
+       with ``views-check-fails``
    * - ``make handoff HANDOFF_RUN=rNN``
      - the hand-off package in ``build/handoff/``: the views, the
        small-frame report, the routed net report at both corners and

@@ -41,6 +41,10 @@ routed and extracted database of the flow's last stage.
        which power is quoted
      - one session a corner, mode ``func``, with the extracted parasitics and
        the propagated clock tree, and without the SDC's input driving cell
+   * - ``arbutus_dsc_shift_ss.lib``, ``_shift_ff.lib``
+     - timing models of scan shift at SS and FF, with the setup and hold of
+       ``scan_en``
+     - as the ``func`` models, in mode ``shift``
    * - ``arbutus_dsc_func.sdc``, ``_shift.sdc``
      - constraints of each mode
      - written from the block's SDC once the tree is built
@@ -54,22 +58,26 @@ routed and extracted database of the flow's last stage.
      - the stall and shared-value nets
      - see below
 
-We write each timing model in a session of its own, because with several
-corners loaded the fast model took the slow clock-to-output and would hide
-hold misses at the top.
+We write each timing model in a session of its own, with one corner and one
+mode, because with several corners loaded the fast model took the slow
+clock-to-output and would hide hold misses at the top. The ``func`` models
+hold ``scan_en`` low and have no arc on it, so the chip's test timing takes
+the ``shift`` models.
 
 Clocks, modes and budgets
 -------------------------
 
 ``clk`` runs at 1.06 GHz (943 ps at SS) and ``ring_clk`` at 100 MHz. They are
 asynchronous to each other. In ``func`` mode ``scan_en`` is low. In ``shift``
-mode ``scan_en`` is high, both clocks run at 100 MHz and every clock gate is
-open. The port budgets are those of the interface description's Ports table:
-stream 380 ps in and out, calibration 510 ps in and 470 ps out, frame store
-470 ps each way, pixel 340 ps out and 420 ps on ``pix_ready``, and 40% of the
-period on the ring and the scan ports. The uncertainty is 30 ps for setup and
-8 ps for hold, with 5% OCV. The block's clock insertion at SS is about 343 ps,
-which the timing models carry in their arcs.
+mode ``scan_en`` is high while the chains shift, both clocks run at 100 MHz,
+and ``scan_en`` is timed against each clock to the scan flops and the clock
+gates' test enables. The port budgets are
+those of the interface description's Ports table: stream 380 ps in and out,
+calibration 510 ps in and 470 ps out, frame store 470 ps each way, pixel 340
+ps out and 420 ps on ``pix_ready``, and 40% of the period on the ring and the
+scan ports. The uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV.
+The block's clock insertion at SS is about 343 ps, which the timing models
+carry in their arcs.
 
 Fixed latencies
 ---------------

@@ -16,8 +16,8 @@ set views_mode $::env(SDC_MODE)
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne $views_mode} {
     error "views: SIGNOFF_MODE $::env(SIGNOFF_MODE) would override SDC_MODE $views_mode"
 }
-if {"lib" in $outputs && $views_mode ne "func"} {
-    error "views: the timing model is written in mode func, not $views_mode"
+if {"lib" in $outputs && $views_mode ni {func shift}} {
+    error "views: no timing model is written in mode $views_mode"
 }
 
 # The timing model must not count the SDC's input drive into its arcs, so
@@ -101,9 +101,15 @@ if {"pins" in $outputs} {
 }
 
 # TIMING MODEL
+# The func models keep the names they were released under, and the shift
+# models carry the mode in theirs.
 if {"lib" in $outputs} {
-    set lib_file $views_dir/${top_module}_$views_corner.lib
-    write_timing_model -corner $views_corner -library_name ${top_module}_$views_corner $lib_file
+    set library_name ${top_module}_$views_corner
+    if {$views_mode ne "func"} {
+        set library_name ${top_module}_${views_mode}_$views_corner
+    }
+    set lib_file $views_dir/$library_name.lib
+    write_timing_model -corner $views_corner -library_name $library_name $lib_file
     puts "views: $lib_file"
 }
 

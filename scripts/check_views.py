@@ -231,7 +231,7 @@ def pin_order_view(path):
 
 # CONSTRAINTS
 def sdc_view(path):
-    """{clock: port} and {(clock, budget): [ports]} of the input and output delays, late side."""
+    """{clock: port}, {(clock, budget): [ports]} of the input and output delays, late side, and the ports held by case analysis."""
     text = read_text(path)
     if text is None:
         return None
@@ -252,7 +252,10 @@ def sdc_view(path):
                 key = (clock.group(1), float(value.group(1)))
                 if name not in budgets[kind][key]:
                     budgets[kind][key].append(name)
-    return clocks, budgets
+    held = set()
+    for ports in re.findall(r"^set_case_analysis\s+\S+\s+\[get_ports \{([^}]*)\}\]", text, re.MULTILINE):
+        held.update(ports.split())
+    return clocks, budgets, held
 
 
 # COMPARISON
@@ -306,11 +309,33 @@ def figure(values, pick):
     return f"{pick(values):8.1f}" if values else f"{'-':>8}"
 
 
-def check_model(label, model, reference, clocks, budgets, inputs, outputs):
+def spread(values):
+    return f"{min(values):.1f} to {max(values):.1f}" if values else "-"
+
+
+def check_model(label, model, reference, constraints, scan_enable, inputs, outputs, enables):
+    clocks, budgets, held = constraints
     compare_ports(label, reference, {bit: entry["direction"] for bit, entry in model.items()})
     for clock, port in sorted(clocks.items()):
         if port in model and not model[port]["clock"]:
             fail(f"{label}: {port} is not marked as a clock")
+
+    # Scan enable
+    # Where the mode leaves it free, the chip's test timing needs its setup and
+    # hold against every clock that the SDC gives it an input delay on.
+    if scan_enable not in held:
+        enable_clocks = sorted({clock for (clock, _), ports in budgets["input"].items() if scan_enable in ports})
+        if not enable_clocks:
+            fail(f"{label}: the SDC gives {scan_enable} no input delay and no constant")
+        for clock in enable_clocks:
+            clock_port = clocks.get(clock, clock)
+            arcs = [arc for arc in model.get(scan_enable, {}).get("arcs", []) if arc[0] == clock_port]
+            setup = [value for arc in arcs if arc[1].startswith("setup_") for value in arc[2]]
+            hold = [value for arc in arcs if arc[1].startswith("hold_") for value in arc[2]]
+            for kind, values in (("setup", setup), ("hold", hold)):
+                if not values:
+                    fail(f"{label}: {scan_enable} has no {kind} arc to {clock_port}")
+            enables.append(f"{label:<24} {clock:<9}{spread(setup):>18}{spread(hold):>18}")
 
     for (clock, budget), ports in sorted(budgets["input"].items()):
         clock_port = clocks.get(clock, clock)
@@ -323,7 +348,7 @@ def check_model(label, model, reference, clocks, budgets, inputs, outputs):
             hold.extend(value for arc in arcs if arc[1].startswith("hold_") for value in arc[2])
         if not timed:
             fail(f"{label}: no setup arc to {clock_port} at any input of the {clock} {budget:g} ps group ({short_names(ports)})")
-        inputs.append(f"{label:<20} {clock:<9}{budget:7g} {timed:>4}/{len(ports):<4}"
+        inputs.append(f"{label:<24} {clock:<9}{budget:7g} {timed:>4}/{len(ports):<4}"
                       f"{figure(setup, max)}{figure(hold, max)}  {short_names(ports)}")
 
     for (clock, budget), ports in sorted(budgets["output"].items()):
@@ -334,7 +359,7 @@ def check_model(label, model, reference, clocks, budgets, inputs, outputs):
                     if arc[0] == clock_port and arc[1] in ("rising_edge", "falling_edge")]
             timed += bool(arcs)
             delays.extend(value for arc in arcs for value in arc[2])
-        outputs.append(f"{label:<20} {clock:<9}{budget:7g} {timed:>4}/{len(ports):<4}"
+        outputs.append(f"{label:<24} {clock:<9}{budget:7g} {timed:>4}/{len(ports):<4}"
                        f"{figure(delays, min)}{figure(delays, max)}  {short_names(ports)}")
 
 
@@ -427,37 +452,43 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="folder of the views")
     parser.add_argument("--top", default="arbutus_dsc")
-    parser.add_argument("--corner", dest="corners", action="append", help="corner of a timing model; ss and ff unless given")
-    parser.add_argument("--mode", default="func", help="mode of the timing models and of the SDC read for the groups")
+    parser.add_argument("--corner", dest="corners", action="append", help="corner of a timing model in mode func; ss and ff unless given")
+    parser.add_argument("--shift-corner", dest="shift_corners", action="append", default=[],
+                        help="corner of a timing model in mode shift")
+    parser.add_argument("--scan-enable", default="scan_en", help="port that the SDC of a mode holds constant or the models time")
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF, for the die")
     parser.add_argument("--manifest", action="store_true", help="the folder is a hand-off package with MANIFEST.csv")
     args = parser.parse_args()
 
     args.corners = args.corners or ["ss", "ff"]
+    models = [("func", corner, f"{args.top}_{corner}.lib") for corner in args.corners]
+    models += [("shift", corner, f"{args.top}_shift_{corner}.lib") for corner in args.shift_corners]
     folder = args.views
     netlist = folder / f"{args.top}.v"
     reference = netlist_ports(netlist, args.top)
-    constraints = sdc_view(folder / f"{args.top}_{args.mode}.sdc")
-    if reference is None or constraints is None:
+
+    # Each model is checked against the SDC of its own mode
+    modes = dict.fromkeys(["func"] + [model[0] for model in models])
+    constraints = {mode: sdc_view(folder / f"{args.top}_{mode}.sdc") for mode in modes}
+    if reference is None or None in constraints.values():
         print("\n".join(failures))
         sys.exit(1)
-    clocks, budgets = constraints
-    if not clocks:
-        fail(f"{args.top}_{args.mode}.sdc: no clock on a port")
-    if not budgets["input"]:
-        fail(f"{args.top}_{args.mode}.sdc: no input delay")
+    for mode, (clocks, budgets, _) in constraints.items():
+        if not clocks:
+            fail(f"{args.top}_{mode}.sdc: no clock on a port")
+        if not budgets["input"]:
+            fail(f"{args.top}_{mode}.sdc: no input delay")
 
     lef_path = folder / f"{args.top}.lef"
     lef = lef_view(lef_path)
     if lef:
         check_lef(lef_path.name, lef, reference, args.top, die_size(args.def_path))
 
-    inputs, outputs = [], []
-    for corner in args.corners:
-        lib_path = folder / f"{args.top}_{corner}.lib"
-        model = liberty_view(lib_path, args.top)
+    inputs, outputs, enables = [], [], []
+    for mode, corner, name in models:
+        model = liberty_view(folder / name, args.top)
         if model is not None:
-            check_model(lib_path.name, model, reference, clocks, budgets, inputs, outputs)
+            check_model(name, model, reference, constraints[mode], args.scan_enable, inputs, outputs, enables)
 
     rows = pin_order_view(folder / "pin_order.csv")
     if rows is not None:
@@ -470,17 +501,21 @@ def main():
     print(f"check_views: {folder}, {len(reference)} port bits in {len(widths)} ports of {netlist.name}")
     print("")
     print("# input budget groups: worst setup and hold constraint over each model's tables, ps")
-    print(f"{'model':<20} {'clock':<9}{'budget':>7} {'arcs':>9}{'setup':>8}{'hold':>8}  ports")
+    print(f"{'model':<24} {'clock':<9}{'budget':>7} {'arcs':>9}{'setup':>8}{'hold':>8}  ports")
     print("\n".join(inputs))
     print("")
     print("# output budget groups: clock to output over each model's tables, ps")
-    print(f"{'model':<20} {'clock':<9}{'budget':>7} {'arcs':>9}{'least':>8}{'most':>8}  ports")
+    print(f"{'model':<24} {'clock':<9}{'budget':>7} {'arcs':>9}{'least':>8}{'most':>8}  ports")
     print("\n".join(outputs))
+    print("")
+    print(f"# {args.scan_enable} where its mode leaves it free: setup and hold constraint over each model's tables, ps")
+    print(f"{'model':<24} {'clock':<9}{'setup':>18}{'hold':>18}")
+    print("\n".join(enables))
     print("")
     if failures:
         print("\n".join(failures))
         sys.exit(1)
-    print(f"check_views: PASS, {len(reference)} port bits agree in the LEF, {len(args.corners)} models and the pin order")
+    print(f"check_views: PASS, {len(reference)} port bits agree in the LEF, {len(models)} models and the pin order")
 
 
 if __name__ == "__main__":

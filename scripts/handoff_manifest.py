@@ -17,6 +17,8 @@ CONTENTS = {
     "{top}_ss.lib": "timing model at SS (0.63 V, 100 C), mode func",
     "{top}_ff.lib": "timing model at FF, mode func",
     "{top}_tt.lib": "timing model at the typical corner of the power figure, mode func",
+    "{top}_shift_ss.lib": "timing model at SS, mode shift, scan_en timed",
+    "{top}_shift_ff.lib": "timing model at FF, mode shift, scan_en timed",
     "{top}_func.sdc": "constraints of mode func",
     "{top}_shift.sdc": "constraints of mode shift",
     "pin_order.csv": "pin order: name, direction, side, layer, position",
