@@ -84,7 +84,7 @@ signoff-fast-checks: fast-layout
 	for check in fast-four-state fast-check-vectors; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	for check in check-floorplan-final net-report clock-report; do \
+	for check in check-floorplan-final net-report clock-report scan-enable-report; do \
 	    $(FAST_MAKE) $$check REPORTS_DIR=$(FAST_DIR)/reports || { echo "make signoff: $$check of the grade failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -126,7 +126,7 @@ signoff-lp-checks: lp-layout
 	for check in lp-four-state lp-check-vectors lp-sram-gating; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	for check in check-floorplan-final net-report clock-report; do \
+	for check in check-floorplan-final net-report clock-report scan-enable-report; do \
 	    $(LP_MAKE) $$check REPORTS_DIR=$(LP_DIR)/reports || { echo "make signoff: $$check of the low-power version failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -2,7 +2,7 @@
 # Each corner is timed in a session of its own, because a session that holds
 # both corners mixes their clock latencies. Sessions run one after another to
 # spare memory. The constraints are read in the functional mode, as sign-off
-# times it.
+# times it, unless a report names its own.
 REPORTS_DIR := build/reports
 REPORT_THREADS := 4
 REPORT_CORNERS := ss ff
@@ -13,8 +13,8 @@ ROUTED_SPEF ?= $(FLOW_DIR)/final.spef
 REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(REPORT_THREADS) \
     FLOW_SDC=$(SDC) SDC_MODE=$(REPORT_MODE) $(LEVEL_ENV)
 
-.PHONY: net-report clock-report net-report-fails clock-report-fails
-net-report clock-report net-report-fails clock-report-fails: private PNR_CPUS = 8-11
+.PHONY: net-report clock-report scan-enable-report net-report-fails clock-report-fails scan-enable-report-fails
+net-report clock-report scan-enable-report net-report-fails clock-report-fails scan-enable-report-fails: private PNR_CPUS = 8-11
 
 # Use in a recipe: $(call run_report,SCRIPT,CORNER,DATABASE,SPEF,REPORT), which
 # leaves the session's log beside REPORT
@@ -41,16 +41,17 @@ define report_corners
 done; exit $$status
 endef
 
-# Use in a recipe: $(call refuse_bad,NAME,DIR,SPEF), the report at ss on DIR/8_drt.odb,
-# which must fail with every line of tests/cases/NAME_bad.expect
+# Use in a recipe: $(call refuse_bad,NAME,DIR,SPEF[,DATABASE]), the report at ss on
+# DATABASE or else DIR/8_drt.odb, which must fail with every line of
+# tests/cases/NAME_bad.expect
 define refuse_bad
-@if $(call run_report,flow/$(1).tcl,ss,$(2)/8_drt.odb,$(3),$(2)/$(1)_ss.rpt); then \
-    echo "$(1) passed the doctored layout"; exit 1; fi
+@if $(call run_report,flow/$(1).tcl,ss,$(or $(4),$(2)/8_drt.odb),$(3),$(2)/$(1)_ss.rpt); then \
+    echo "$(1) passed its failing case"; exit 1; fi
 @grep "^$(1): FAIL" $(2)/$(1)_ss.log || tail -n 20 $(2)/$(1)_ss.log
 @while IFS= read -r expected; do \
     grep -qE -- "$$expected" $(2)/$(1)_ss.log || { echo "$(1) missed: $$expected"; exit 1; }; \
 done < tests/cases/$(1)_bad.expect
-@echo "$(1) refused the doctored layout as expected"
+@echo "$(1) refused its failing case as expected"
 endef
 
 # STALL AND SHARED-VALUE NETS
@@ -61,11 +62,18 @@ net-report: $(ROUTED_DB) $(ROUTED_SPEF)
 clock-report: $(ROUTED_DB) $(ROUTED_SPEF)
 	$(call report_corners,clock_report)
 
+# SCAN ENABLE
+# scan_en is free in mode shift alone, so its paths are timed in that mode.
+scan-enable-report: private REPORT_MODE = shift
+scan-enable-report: $(ROUTED_DB) $(ROUTED_SPEF)
+	$(call report_corners,scan_enable_report)
+
 # FAILING CASES
 # The doctored copies are made without --no-guess, because extracting a copy
 # guesses the resistance of V9, which carries no signal.
 NET_BAD_DIR := $(REPORTS_DIR)/net_report_bad
 CLOCK_BAD_DIR := $(REPORTS_DIR)/clock_report_bad
+SCAN_ENABLE_BAD_DIR := $(REPORTS_DIR)/scan_enable_report_bad
 
 # The stall replica stall_q_reg[1] and the weight fx[1] have every buffer and
 # inverter of their trees on the weakest cells. The extraction stays valid.
@@ -83,3 +91,10 @@ clock-report-fails: $(ROUTED_DB)
 	    taskset -c $(PNR_CPUS) laypnr -threads $(REPORT_THREADS) -exit tests/cases/clock_report_bad.tcl > $(CLOCK_BAD_DIR)/edit.log 2>&1 \
 	    || { tail -n 20 $(CLOCK_BAD_DIR)/edit.log; exit 1; }
 	$(call refuse_bad,clock_report,$(CLOCK_BAD_DIR),$(CLOCK_BAD_DIR)/final.spef)
+
+# The same layout in mode func, where scan_en is held at 0, so no path starts
+# at it and no SE pin is timed.
+scan-enable-report-fails: private REPORT_MODE = func
+scan-enable-report-fails: $(ROUTED_DB) $(ROUTED_SPEF)
+	@mkdir -p $(SCAN_ENABLE_BAD_DIR)
+	$(call refuse_bad,scan_enable_report,$(SCAN_ENABLE_BAD_DIR),$(ROUTED_SPEF),$(ROUTED_DB))

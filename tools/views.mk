@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS (laypnr, 4 threads on CPUs 8 to 11)
-# Each corner's timing model is written in a session of its own, because with
-# both corners loaded the FF model takes the SS clock-to-output and hides hold
-# misses at the top. The SDC of each mode gets a session too, since the model's
-# sessions read the constraints without the inputs' driving cell. Sessions run
-# one after another to spare memory.
+# Each timing model is written in a session of its own, one corner and one
+# mode, because with both corners loaded the FF model takes the SS
+# clock-to-output and hides hold misses at the top. The SDC of each mode gets a
+# session too, since the model's sessions read the constraints without the
+# inputs' driving cell. Sessions run one after another to spare memory.
 VIEWS_DIR ?= build/views
 VIEWS_THREADS := 4
 VIEWS_CPUS := 8-11
@@ -13,10 +13,12 @@ VIEWS_NETLIST ?= $(FINAL_NETLIST)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_CORNERS := ss ff tt
+VIEWS_SHIFT_CORNERS := ss ff
 VIEWS_MODES := func shift
 
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/pin_order.csv \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+    $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).lib) \
     $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
     $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds
 VIEWS_INPUTS := $(VIEWS_DB) $(VIEWS_SPEF) $(SDC) flow/views.tcl flow/open.tcl flow/settings.tcl tools/laypnr_report.tcl
@@ -59,6 +61,10 @@ $(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/inputs.sha
 $(VIEWS_DIR)/$(TOP)_tt.lib: $(VIEWS_DIR)/inputs.sha
 	$(call run_views,tt,tt,func,lib,$@)
 
+# Timing models of mode shift, in which scan_en is free
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/inputs.sha
+	$(call run_views,shift_$*,$*,shift,lib,$@)
+
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sha
 	$(call run_views,$*,ss,$*,sdc,$@)
 
@@ -76,7 +82,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	cp $< $@
 
 # CHECK
-CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(VIEWS_DEF) $(addprefix --corner ,$(VIEWS_CORNERS))
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --def $(VIEWS_DEF) $(addprefix --corner ,$(VIEWS_CORNERS)) \
+    $(addprefix --shift-corner ,$(VIEWS_SHIFT_CORNERS))
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-check: $(VIEW_FILES)
@@ -84,8 +91,9 @@ views-check: $(VIEW_FILES)
 
 # A doctored copy: pix_eol taken out of the LEF and its height cut to the
 # core's, strm_sof renamed in the SS model, ring_clk no longer a clock and
-# pix_ready without setup arcs in the FF model, strm_valid turned round in the
-# pin order and strm_data a bit narrower in the netlist.
+# pix_ready without setup arcs in the FF model, scan_en's arcs against clk
+# moved to ring_clk in the shift SS model, strm_valid turned round in the pin
+# order and strm_data a bit narrower in the netlist.
 views-check-fails: $(VIEW_FILES)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
 	@sed -e '/^  PIN pix_eol$$/,/^  END pix_eol$$/d' -e 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 150.00 ;/' \
@@ -94,9 +102,12 @@ views-check-fails: $(VIEW_FILES)
 	@sed -e '/pin("ring_clk")/,/clock : true/{/clock : true/d}' \
 	    -e '/pin("pix_ready")/,/^    }/s/timing_type : setup_rising/timing_type : hold_rising/' \
 	    $(VIEWS_DIR)/$(TOP)_ff.lib > $(VIEWS_BAD_DIR)/$(TOP)_ff.lib
+	@sed -e '/pin("scan_en")/,/^    }/s/related_pin : "clk"/related_pin : "ring_clk"/' \
+	    $(VIEWS_DIR)/$(TOP)_shift_ss.lib > $(VIEWS_BAD_DIR)/$(TOP)_shift_ss.lib
+	@cp $(VIEWS_DIR)/$(TOP)_shift_ff.lib $(VIEWS_BAD_DIR)/
 	@sed -e 's/^strm_valid,input,/strm_valid,output,/' $(VIEWS_DIR)/pin_order.csv > $(VIEWS_BAD_DIR)/pin_order.csv
 	@sed -e 's/^ input \[63:0\] strm_data;/ input [62:0] strm_data;/' $(VIEWS_DIR)/$(TOP).v > $(VIEWS_BAD_DIR)/$(TOP).v
-	@cp $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_BAD_DIR)/
+	@cp $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_BAD_DIR)/
 	@if $(CHECK_VIEWS) $(VIEWS_BAD_DIR) > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
 	    echo "check_views passed the doctored views"; exit 1; fi
 	@grep "^check_views: FAIL" $(VIEWS_BAD_DIR)/check.log || tail -n 20 $(VIEWS_BAD_DIR)/check.log
