@@ -25,345 +25,323 @@ sdc = ["constraints/arbutus_dsc.sdc"]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_079578_",
-    "_079579_",
-    "_081093_",
-    "_081094_",
-    "_081872_",
-    "_081873_",
-    "_082533_",
-    "_082534_",
-    "_083258_",
-    "_083259_",
-    "_083824_",
-    "_083825_",
-    "_084272_",
-    "_084273_",
-    "_084537_",
-    "_084538_",
-    "_085054_",
-    "_085055_",
-    "_086653_",
-    "_086654_",
-    "_087188_",
-    "_087189_",
-    "_087675_",
-    "_087676_",
-    "_088088_",
-    "_088089_",
-    "_089046_",
-    "_089047_",
-    "_089225_",
-    "_089226_",
-    "_090231_",
-    "_090232_",
-    "_090931_",
-    "_090932_",
-    "_091692_",
-    "_091693_",
-    "_093081_",
-    "_093082_",
-    "_093993_",
-    "_093994_",
-    "_093999_",
-    "_094001_",
-    "_094059_",
-    "_094060_",
-    "_094348_",
-    "_094349_",
-    "_094712_",
-    "_094713_",
-    "_095636_",
-    "_095637_",
-    "_095638_",
-    "_096506_",
-    "_096507_",
-    "_096508_",
-    "_097026_",
-    "_097027_",
-    "_097125_",
-    "_097126_",
-    "_098219_",
-    "_098223_",
-    "_098224_",
-    "_098430_",
-    "_098431_",
-    "_099095_",
-    "_099096_",
-    "_116811_",
-    "_116812_",
+    "_079549_",
+    "_079550_",
+    "_081403_",
+    "_081404_",
+    "_082078_",
+    "_082079_",
+    "_082669_",
+    "_082670_",
+    "_082960_",
+    "_082961_",
+    "_083696_",
+    "_083697_",
+    "_085015_",
+    "_085016_",
+    "_085599_",
+    "_085600_",
+    "_085988_",
+    "_085989_",
+    "_086561_",
+    "_086562_",
+    "_087397_",
+    "_087398_",
+    "_089079_",
+    "_089080_",
+    "_089743_",
+    "_089744_",
+    "_089861_",
+    "_090136_",
+    "_090137_",
+    "_090455_",
+    "_090456_",
+    "_091448_",
+    "_091449_",
+    "_092039_",
+    "_092040_",
+    "_092271_",
+    "_092272_",
+    "_092451_",
+    "_092452_",
+    "_092760_",
+    "_092761_",
+    "_093650_",
+    "_093651_",
+    "_094602_",
+    "_094603_",
+    "_094920_",
+    "_094995_",
+    "_094996_",
+    "_094997_",
+    "_095165_",
+    "_095166_",
+    "_095167_",
+    "_095286_",
+    "_095287_",
+    "_095834_",
+    "_095835_",
+    "_097440_",
+    "_097441_",
+    "_097929_",
+    "_097930_",
+    "_098259_",
+    "_098260_",
     "_116813_",
     "_116814_",
-    "_116815_",
-    "_116816_",
-    "_116817_",
-    "_116818_",
-    "_116819_",
-    "_116820_",
-    "_116821_",
-    "_116822_",
-    "_116824_",
-    "_116825_",
-    "_116826_",
-    "_116827_",
-    "_116828_",
-    "_116829_",
-    "_116830_",
-    "_116831_",
-    "_116832_",
-    "_116833_",
-    "_116834_",
-    "_116835_",
-    "_116836_",
-    "_116838_",
-    "_116839_",
-    "_116840_",
-    "_116841_",
-    "_116842_",
-    "_116843_",
-    "_116844_",
-    "_116845_",
-    "_116846_",
-    "_116847_",
-    "_116848_",
-    "_116849_",
-    "_116850_",
-    "_116851_",
-    "_116852_",
-    "_116853_",
-    "_116854_",
-    "_116855_",
-    "_116856_",
-    "_116857_",
-    "_116858_",
-    "_116859_",
-    "_116860_",
-    "_116861_",
-    "_116862_",
-    "_116863_",
-    "_116864_",
-    "_116865_",
-    "_116866_",
-    "_116867_",
-    "_116868_",
-    "_116869_",
-    "_116870_",
-    "_116871_",
-    "_116872_",
-    "_116873_",
-    "_116874_",
-    "_116875_",
-    "_116876_",
-    "_116877_",
-    "_119502_",
-    "_119503_",
-    "_119504_",
-    "_119505_",
-    "_119506_",
-    "_119507_",
-    "_119508_",
-    "_119509_",
-    "_119510_",
-    "_119511_",
-    "_119512_",
-    "_119513_",
-    "_119514_",
-    "_120864_",
-    "_120865_",
-    "_120866_",
-    "_121692_",
-    "_121693_",
-    "_121694_",
-    "_121695_",
-    "_121696_",
-    "_121697_",
-    "_121698_",
-    "_121699_",
-    "_121700_",
-    "_121701_",
-    "_121702_",
-    "_121703_",
-    "_121704_",
-    "_121705_",
-    "_121706_",
-    "_121707_",
-    "_121708_",
-    "_121709_",
-    "_121710_",
-    "_121711_",
-    "_121712_",
-    "_121713_",
-    "_121714_",
-    "_121715_",
-    "_121716_",
-    "_121717_",
-    "_121718_",
-    "_121719_",
-    "_121720_",
-    "_121721_",
-    "_121722_",
-    "_121723_",
-    "_121724_",
-    "_121725_",
-    "_121726_",
-    "_121727_",
-    "_121728_",
-    "_121729_",
-    "_121730_",
-    "_121731_",
-    "_121732_",
-    "_121733_",
-    "_121734_",
-    "_121735_",
-    "_121736_",
-    "_121737_",
-    "_121738_",
-    "_121739_",
-    "_121740_",
-    "_121741_",
-    "_121742_",
-    "_121743_",
-    "_121744_",
-    "_121745_",
-    "_121746_",
-    "_121747_",
-    "_121748_",
-    "_121749_",
-    "_121750_",
-    "_121751_",
-    "_121752_",
-    "_121753_",
-    "_121754_",
-    "_121755_",
-    "_121756_",
-    "_121757_",
-    "_121758_",
-    "_121759_",
-    "_121760_",
-    "_121761_",
-    "_121762_",
-    "_121763_",
-    "_121764_",
-    "_121765_",
-    "_121766_",
-    "_121767_",
-    "_121768_",
-    "_121769_",
-    "_121770_",
-    "_121771_",
-    "_121772_",
-    "_121773_",
-    "_121774_",
-    "_121775_",
-    "_121776_",
-    "_121777_",
-    "_121778_",
-    "_121779_",
-    "_121780_",
-    "_121781_",
-    "_121782_",
-    "_121783_",
-    "_121784_",
-    "_121785_",
-    "_121786_",
-    "_121787_",
-    "_121788_",
-    "_121789_",
-    "_121790_",
-    "_121791_",
-    "_121792_",
-    "_121793_",
-    "_121794_",
-    "_121795_",
-    "_121796_",
-    "_121797_",
-    "_121798_",
-    "_121799_",
-    "_121800_",
-    "_121801_",
-    "_121802_",
-    "_121803_",
-    "_121804_",
-    "_121805_",
-    "_121806_",
-    "_121807_",
-    "_121808_",
-    "_121809_",
-    "_121810_",
-    "_121811_",
-    "_121812_",
-    "_121892_",
-    "_121893_",
-    "_121894_",
-    "_121895_",
-    "_121896_",
-    "_121897_",
-    "_121898_",
-    "_121899_",
-    "_121900_",
-    "_121901_",
-    "_121902_",
-    "_121903_",
-    "_121904_",
-    "_121905_",
-    "_121906_",
-    "_121907_",
-    "_121908_",
-    "_121909_",
-    "_121910_",
-    "_121911_",
-    "_121912_",
-    "_121913_",
-    "_121914_",
-    "_121915_",
-    "_121916_",
-    "_121917_",
-    "_121918_",
-    "_121919_",
-    "_121920_",
-    "_121921_",
-    "_121922_",
-    "_121923_",
-    "_121924_",
-    "_121925_",
-    "_121926_",
-    "_121927_",
-    "_121928_",
-    "_121929_",
-    "_121930_",
-    "_121931_",
-    "_121932_",
-    "_121933_",
-    "_121934_",
-    "hold7236",
-    "hold7245",
-    "hold7253",
-    "hold7259",
-    "hold7641",
-    "hold7666",
-    "hold7669",
-    "hold7683",
-    "rebuffer1602",
-    "rebuffer1603",
-    "rebuffer1604",
-    "rebuffer1605",
-    "rebuffer1606",
-    "rebuffer1607",
-    "rebuffer1608",
-    "rebuffer1609",
-    "rebuffer1610",
-    "rebuffer1611",
-    "rebuffer1612",
-    "rebuffer1613",
-    "rebuffer1614",
-    "rebuffer1615",
-    "rebuffer1616",
-    "rebuffer1617",
-    "rebuffer1618",
-    "rebuffer5111",
-    "rebuffer5112",
-    "rebuffer5113",
-    "rebuffer5114",
+    "_117539_",
+    "_117540_",
+    "_117542_",
+    "_117543_",
+    "_117544_",
+    "_117545_",
+    "_117546_",
+    "_120421_",
+    "_120422_",
+    "_120423_",
+    "_120424_",
+    "_120425_",
+    "_120426_",
+    "_120427_",
+    "_120428_",
+    "_120429_",
+    "_120430_",
+    "_120431_",
+    "_120432_",
+    "_120433_",
+    "_120434_",
+    "_120435_",
+    "_120436_",
+    "_120437_",
+    "_120438_",
+    "_120503_",
+    "_120504_",
+    "_120505_",
+    "_120506_",
+    "_120507_",
+    "_120508_",
+    "_120509_",
+    "_120510_",
+    "_120511_",
+    "_120512_",
+    "_120513_",
+    "_120514_",
+    "_120515_",
+    "_120516_",
+    "_120517_",
+    "_120518_",
+    "_120519_",
+    "_120520_",
+    "_120521_",
+    "_120522_",
+    "_120523_",
+    "_120524_",
+    "_120525_",
+    "_120526_",
+    "_120527_",
+    "_120774_",
+    "_120775_",
+    "_120776_",
+    "_120777_",
+    "_120778_",
+    "_120779_",
+    "_120780_",
+    "_120781_",
+    "_120782_",
+    "_120783_",
+    "_120784_",
+    "_120785_",
+    "_120786_",
+    "_120787_",
+    "_120788_",
+    "_120789_",
+    "_120790_",
+    "_120791_",
+    "_120792_",
+    "_120793_",
+    "_120794_",
+    "_120795_",
+    "_120796_",
+    "_120797_",
+    "_120798_",
+    "_120799_",
+    "_120800_",
+    "_120801_",
+    "_120802_",
+    "_120803_",
+    "_120804_",
+    "_120805_",
+    "_120806_",
+    "_120807_",
+    "_120808_",
+    "_120809_",
+    "_120810_",
+    "_120811_",
+    "_120812_",
+    "_120813_",
+    "_120814_",
+    "_120815_",
+    "_120816_",
+    "_120817_",
+    "_120818_",
+    "_120819_",
+    "_120820_",
+    "_120821_",
+    "_120822_",
+    "_120823_",
+    "_120824_",
+    "_120825_",
+    "_120826_",
+    "_120827_",
+    "_120828_",
+    "_120829_",
+    "_120830_",
+    "_120831_",
+    "_120832_",
+    "_120833_",
+    "_120834_",
+    "_120835_",
+    "_120836_",
+    "_120837_",
+    "_120838_",
+    "_120839_",
+    "_120840_",
+    "_120841_",
+    "_120842_",
+    "_120843_",
+    "_120844_",
+    "_120845_",
+    "_120846_",
+    "_120847_",
+    "_120848_",
+    "_120849_",
+    "_120850_",
+    "_120851_",
+    "_121190_",
+    "_121191_",
+    "_121192_",
+    "_121193_",
+    "_121214_",
+    "_121215_",
+    "_122133_",
+    "_122134_",
+    "_122135_",
+    "_122136_",
+    "_122137_",
+    "_122138_",
+    "_122139_",
+    "_122140_",
+    "_122141_",
+    "_122142_",
+    "_122143_",
+    "_122144_",
+    "_122145_",
+    "_122146_",
+    "_122147_",
+    "_122148_",
+    "_122149_",
+    "_122150_",
+    "_122151_",
+    "_122152_",
+    "_122153_",
+    "_122154_",
+    "_122155_",
+    "_122156_",
+    "_122157_",
+    "_122158_",
+    "_122159_",
+    "_122160_",
+    "_122161_",
+    "_122162_",
+    "_122163_",
+    "_122164_",
+    "_122165_",
+    "_122166_",
+    "_122167_",
+    "_122168_",
+    "_122169_",
+    "_122170_",
+    "_122171_",
+    "_122172_",
+    "_123016_",
+    "_123017_",
+    "_123018_",
+    "_123019_",
+    "_123294_",
+    "_123295_",
+    "_123341_",
+    "_123342_",
+    "_123343_",
+    "_123344_",
+    "_123345_",
+    "_123346_",
+    "_123347_",
+    "_123422_",
+    "_123423_",
+    "_123424_",
+    "_123425_",
+    "_123426_",
+    "_123427_",
+    "_123445_",
+    "_123446_",
+    "_123447_",
+    "_123448_",
+    "_123449_",
+    "_123450_",
+    "_123451_",
+    "_123452_",
+    "_123453_",
+    "_123454_",
+    "_123455_",
+    "_123456_",
+    "_123457_",
+    "_123458_",
+    "_123459_",
+    "_123460_",
+    "_123461_",
+    "_123462_",
+    "_123479_",
+    "_123480_",
+    "_123481_",
+    "_123482_",
+    "_123483_",
+    "_123484_",
+    "_123485_",
+    "_123486_",
+    "_123487_",
+    "_123488_",
+    "_123489_",
+    "_123490_",
+    "_123491_",
+    "_123492_",
+    "_123493_",
+    "_123494_",
+    "_123495_",
+    "_123496_",
+    "_123497_",
+    "_124067_",
+    "_124405_",
+    "_124406_",
+    "_124407_",
+    "_124408_",
+    "_124409_",
+    "_124410_",
+    "_124411_",
+    "_124412_",
+    "_124413_",
+    "_124471_",
+    "_124472_",
+    "_124473_",
+    "rebuffer1503",
+    "rebuffer1504",
+    "rebuffer1505",
+    "rebuffer1506",
+    "rebuffer1507",
+    "rebuffer1508",
+    "rebuffer1509",
+    "rebuffer4655",
+    "rebuffer4656",
+    "rebuffer4657",
 ]
 reason = "ECO 1 adds the blanking logic to the released layout, and removes only gates that the change leaves driving nothing"
 
