@@ -140,8 +140,8 @@ set_output_delay {*}$ring -min 0 $scan_ring_out
 # scan_en reaches the registers and clock gates of both clocks, so it carries
 # an input delay on each, and each load is timed against its own clock. In
 # shift both clocks come from the tester, which moves scan_en between their
-# edges. The arrival on one clock at the other clock's loads is no crossing
-# and is bounded by the budget's period alone.
+# edges, so the arrival on one clock at the other clock's loads is no
+# crossing and is bounded by the shift period (below).
 # A flow session reads the constraints again once the tree stands. The first
 # reading's ring_clk delay is then removed, or it would stay beside the new one.
 set scan_enable [get_ports scan_en]
@@ -159,16 +159,23 @@ set_input_delay {*}$ring -min $ring_hold_margin -add_delay $scan_enable
 # its acknowledge through sync_cell, the status bits through sync_cell, and the
 # update register that the core loads only after the synchronized request.
 # Each is bounded to one functional core period, so the update word settles
-# before the request leaves its synchronizer. Hold between unrelated clocks
-# has no meaning and is cut.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $func_period
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $func_period
+# before the request leaves its synchronizer. In shift both clocks come from
+# the tester at 100 MHz and nothing functional crosses, so the bound is the
+# shift period, which also holds scan_en's arrival on one clock at the other
+# clock's loads. Hold between unrelated clocks has no meaning and is cut.
+set crossing_bound [expr {$mode eq "shift" ? $shift_period : $func_period}]
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $crossing_bound
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# scan_en against the other clock's loads: see the scan enable above.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk] $shift_period
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk] $shift_period
+# The flow times scan_en at the functional period, where the crossing bound
+# would hold its arrival on one clock at the other clock's loads to 943 ps.
+# Its paths are bounded by the shift period there, as in shift.
+if {$mode eq "flow"} {
+    set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks ring_clk] $shift_period
+    set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks clk] $shift_period
+}
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n reach only the asynchronous clears of their reset_sync,
