@@ -191,11 +191,7 @@ except = [
     "_120823_",
     "_120824_",
     "_120825_",
-    "_120826_",
     "_120827_",
-    "_120828_",
-    "_120829_",
-    "_120830_",
     "_120831_",
     "_120832_",
     "_120833_",
@@ -265,7 +261,6 @@ except = [
     "_122172_",
     "_123016_",
     "_123017_",
-    "_123018_",
     "_123019_",
     "_123294_",
     "_123295_",
@@ -291,15 +286,12 @@ except = [
     "_123451_",
     "_123452_",
     "_123453_",
-    "_123454_",
     "_123455_",
     "_123456_",
     "_123457_",
     "_123458_",
     "_123459_",
-    "_123460_",
     "_123461_",
-    "_123462_",
     "_123479_",
     "_123480_",
     "_123481_",
@@ -310,15 +302,10 @@ except = [
     "_123486_",
     "_123487_",
     "_123488_",
-    "_123489_",
-    "_123490_",
     "_123491_",
     "_123492_",
     "_123493_",
-    "_123494_",
     "_123495_",
-    "_123496_",
-    "_123497_",
     "_124067_",
     "_124405_",
     "_124406_",
@@ -332,16 +319,58 @@ except = [
     "_124471_",
     "_124472_",
     "_124473_",
-    "rebuffer1503",
-    "rebuffer1504",
-    "rebuffer1505",
-    "rebuffer1506",
-    "rebuffer1507",
-    "rebuffer1508",
-    "rebuffer1509",
-    "rebuffer4655",
-    "rebuffer4656",
-    "rebuffer4657",
+    "hold8083",
+    "hold8090",
+    "hold8094",
+    "hold8096",
+    "hold8097",
+    "hold8101",
+    "hold8284",
+    "hold8285",
+    "hold8332",
+    "hold8502",
+    "hold8525",
+    "hold8666",
+    "rebuffer1572",
+    "rebuffer1573",
+    "rebuffer1575",
+    "rebuffer1576",
+    "rebuffer1577",
+    "rebuffer1578",
+    "rebuffer1579",
+    "rebuffer1580",
+    "rebuffer1581",
+    "rebuffer3133",
+    "rebuffer3571",
+    "rebuffer4875",
+    "rebuffer4876",
+    "rebuffer4877",
+    "remap5757",
+    "remap5758",
+    "remap5828",
+    "remap5829",
+    "remap5830",
+    "remap5831",
+    "remap5832",
+    "remap5833",
+    "remap5834",
+    "remap5835",
+    "remap5836",
+    "remap5837",
+    "remap5838",
+    "remap5839",
+    "remap5840",
+    "remap5841",
+    "remap5842",
+    "remap5843",
+    "remap5844",
+    "remap5845",
+    "remap5846",
+    "remap5847",
+    "remap5848",
+    "remap5849",
+    "remap5850",
+    "remap5851",
 ]
 reason = "ECO 1 adds the blanking logic to the released layout, and removes only gates that the change leaves driving nothing"
 
