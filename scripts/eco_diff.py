@@ -153,8 +153,9 @@ def read_functions(paths):
 # SIGNATURES
 # Both netlists are simulated on the same random values at ports and register
 # outputs (named alike), so equal logic gives equal values however synthesis
-# mapped it.
-PATTERNS = 4096
+# mapped it. With 4,096 values one reused gate differed from the new logic
+# in a case too rare to show (r36), so 65,536 are drawn.
+PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
 
 
