@@ -7,8 +7,10 @@
 set macro_moves {}              ;# label and shift along the row, um
 
 # SCAN
-# Shift runs at 100 MHz, so a scan_en buffer serves twice the block's loads.
-set scan_enable_fanout 32
+# A scan_en buffer of 32 loads reached 401 ps of slew at SS once scan_en was
+# timed at the shift period and repair no longer sized its tree (r36), so
+# the version keeps the block's 16 loads.
+set scan_enable_fanout 16
 
 # REPAIR
 set opt_config {-spend_slack 1}
