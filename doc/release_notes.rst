@@ -6,8 +6,12 @@ release adds a level of it. Release 1.0 is the block ``arbutus_dsc`` at
 1.06 GHz (943 ps at SS). Release 1.1 adds ECO 1, ``arbutus_dsc_eco1``, as a
 scripted stage on release 1.0's routed database. Release 1.2 adds a 1.2 GHz
 grade of release 1.1, ``arbutus_dsc_fast``, laid out anew and closed at
-833 ps at SS. Every figure below names the run that made it, and the run
-records give the reports behind each.
+833 ps at SS. Release 1.3 adds the low-power version ``arbutus_dsc_lp``, and
+release 1.4 carries the ``stream_error`` repair and the timing of
+``scan_en`` in shift into all four levels, each laid out again. Every figure
+below names the run that made it, and the run records give the reports
+behind each. The figures of releases 1.0 to 1.3 are those of their own
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +32,14 @@ records give the reports behind each.
      - 974b3bc (sign-off run on 2450abe)
      - r29
      - ``arbutus_dsc``, ``arbutus_dsc_eco1``, ``arbutus_dsc_fast``
+   * - 1.3
+     - 20bc70c
+     - r34
+     - all four
+   * - 1.4
+     - 1f126a7
+     - r36
+     - all four
 
 Release 1.0
 -----------
@@ -163,8 +175,9 @@ Release 1.0 closed the following:
   clock-tree and stall-net reports at both corners, and the agreement of the
   hand-off views with each other and with the package's manifest
 
-The RTL in ``rtl/`` is frozen at commit 4712e84. A later change needs a
+The RTL in ``rtl/`` was frozen at commit 4712e84. A later change needs a
 reason from a report, a review or a failing test, recorded in ``runs/``.
+Release 1.4 made the first (r35).
 
 Release 1.1
 -----------
@@ -470,14 +483,87 @@ to r29's. It gave SIGNOFF PASS on each level under the release bars, every
 own check passed, and it ended with status 0 after 3 hours and 5 minutes.
 ``make handoff`` then built the four packages (r34).
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults on every level, since all four share the
+stream ingress of ``rtl/`` and the block's constraints.
+
+- A valid, fully delivered frame could set ``stream_error`` when the next
+  frame's first word waited. In phase 1 of a group the demultiplexer's stall
+  request counts a padding word that may not be needed, and the ingress took
+  it as want of data. A lane is now fed a zero word only while its
+  registered stall is up, when the request is exact (commit c58471d). The
+  bench's ``core_reset`` and ``ring_reset`` runs read a ``reset_case`` frame
+  that ends in this way, and both fail on the RTL before the repair.
+- ``scan_en`` was held at 1 by case analysis in ``shift``, so no path from it
+  was timed. It is now timed in ``shift`` against 40% of the period on each
+  clock, to every scan flop and clock gate of that clock, at both corners.
+  The hand-off views add timing models of ``shift`` at SS and FF with its
+  setup and hold, and the own scan-enable report gives its paths on each
+  level.
+
+Each level was laid out again (r35): release 1.0's block from the mended
+``rtl/``, the ECO stage on that database, and the grade and the version
+from release 1.1's outline. The flow repairs hold on the inputs timed
+against ``ring_clk`` with 30 ps of margin, because its two-corner session
+reads their reference clock later than sign-off does, and the ECO's edit
+list is now found on 65,536 random values (r36).
+
+Release 1.4 is commit 1f126a7. Its whole sign-off (r36) gave SIGNOFF PASS on
+all four levels with their figures recorded, and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (r36)
+     - ``arbutus_dsc``
+     - ``arbutus_dsc_eco1``
+     - ``arbutus_dsc_fast``
+     - ``arbutus_dsc_lp``
+   * - setup at SS, TNS
+     - +19.3 ps, 0
+     - +14.8 ps, 0
+     - +19.6 ps, 0 (833 ps)
+     - +19.8 ps, 0
+   * - hold at FF
+     - +8.2 ps
+     - +8.6 ps
+     - +3.1 ps
+     - +2.7 ps
+   * - ``scan_en`` in ``shift``
+     - setup +4,745 ps, hold +38.8 ps
+     - setup +4,702 ps, hold +38.9 ps
+     - setup +4,892 ps, hold +43.6 ps
+     - setup +4,684 ps, hold +25.2 ps
+   * - power at TT on ``workload``
+     - 65.84 mW
+     - 66.26 mW
+     - 75.19 mW
+     - 45.72 mW (goal 52.9)
+   * - static IR drop, VDD and VSS
+     - 1.16%, 0.84%
+     - 1.16%, 0.84%
+     - 1.03%, 1.26%
+     - 1.23%, 0.98%
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+Throughput (2.00 pixels a cycle), latency (first word 23 cycles after the
+last input that it needs), the SLVT share, DRC, LVS and the outline are met
+on every level, as r36 gives.
+
 Known weaknesses
 ----------------
 
-These weaknesses are known at release 1.3, each with the run that shows it.
+These weaknesses are known at release 1.4, each with the run that shows it.
 
-- The 1.2 GHz grade has little margin: hold +1.1 ps at FF, the worst slew
-  305.3 ps against 320 ps on a scan-enable pin whose buffer serves 32 loads,
-  and about 100 um2 of cell area below the band's top (r24, r26). Its
+- The 1.2 GHz grade has little margin: hold +3.1 ps at FF and the worst slew
+  315.8 ps against 320 ps on a scan-enable pin whose buffer serves 32 loads
+  (r36), with its area near the band's top (r24). Its
   synthesis pins the gate order that gave the least area of four draws, and
   the routed area moved by some 50 um2 between draws.
 - The ECO level's survivors 9, 12, 26 and 110 are argued, not proved, to
@@ -501,24 +587,32 @@ These weaknesses are known at release 1.3, each with the run that shows it.
   legal input shows, so these stay argued, not proved.
 - The DRC deck runs on a sample of windows (103 of 512 in each level,
   r29), and the kit has no LVS deck, so LVS traces metal and vias only.
-- In release 1.0's layout, hold repair still adds 1,962 buffers (r11).
-  1,462 are on functional data, most of them on the calibration and
-  frame-store response registers behind their ports, 196 are on scan links
-  that cross leaf nets, and 304 are on SRAM inputs, mostly the corner-row
-  SRAMs, whose clocks cannot move earlier because their write data has
-  under 20 ps of setup.
+- In release 1.0's layout, hold repair adds 1,889 buffers (r35). In r11's
+  layout, 1,462 of its 1,962 were on functional data, most of them on the
+  calibration and frame-store response registers behind their ports, 196 on
+  scan links that cross leaf nets, and 304 on SRAM inputs, mostly the
+  corner-row SRAMs, whose clocks cannot move earlier because their write
+  data has under 20 ps of setup.
+- The flow times both corners in one session, where ``ring_clk``'s mean
+  arrival at FF reads about 18 ps later than sign-off's one-corner figure,
+  so its hold repair on the inputs timed against ``ring_clk`` works to a
+  margin of 30 ps. Without it those inputs missed hold at FF by up to 14 ps
+  in sign-off (r35).
 - The ``ring_clk`` tree keeps long branches (r07), and its skew is widened
   on purpose by the two buffers ahead of the ring segment's clock gate.
 - ECO 1's edit list finds changed logic by simulating both netlists on
-  4,096 random values, and the sign-off equivalence check is what proves
-  the result (r14).
+  random values, and the sign-off equivalence check is what proves the
+  result (r14). With 4,096 values, one reused gate of the new release 1.0
+  layout differed from the new logic in a case too rare to show, and that
+  check failed on ``u_dec1.frame_blank``; 65,536 values are now drawn (r36).
+  The stage added 1,385 cells against its goal of 1,400 (r36).
 - Some scan links of the ECO's new registers run over 200 um, because the
   chains of the demultiplexers' region had no room for all of them. Each
   link over 10 um is buffered beside its driver, on both sides of the new
-  register (76 buffers), since one unbuffered output broke the slew limit
-  (r15).
+  register (76 buffers in r15), since one unbuffered output broke the slew
+  limit.
 - A released net whose new inputs lie far from its driver, which the ECO
-  stage holds, feeds them through a buffer beside that driver (220 nets,
+  stage holds, feeds them through a buffer beside that driver (220 nets in
   r20), so the change adds more cells than its logic alone.
 - A lane starved against a full rate buffer blanks from the fullness clamp
   before it, but its ``stream_error`` timing depends on the arrival of
@@ -532,8 +626,7 @@ These weaknesses are known at release 1.3, each with the run that shows it.
   cycles at 943 ps and 4,045 at 833 ps. Counts compare only at one period,
   and the ``workload`` run, whose ready and valid are always high, gives the
   same figures at both (r31).
-- The low-power version passes hold at FF by 0.8 ps, on a scan link from the
-  configuration image into the calibration fetch (r33). Its saving rests on
+- The low-power version passes hold at FF by +2.7 ps (r36). Its saving rests on
   the macros' generated views, which charge the same energy on every clock
   edge at all three sizes, so it is an estimate (r30).
 - Two whole sign-off runs side by side on four threads each, as

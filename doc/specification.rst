@@ -1656,5 +1656,6 @@ Result
 The globally routed layout was estimated at 45.5 mW (r32), and the routed
 one drew 45.82 mW in sign-off's power check, 30.8% under release 1.1 and
 7.1 mW under the goal (r33). The macros drew 19.91 mW against 40.06 mW, and
-the logic alone 25.90 mW against 26.15 mW. Setup has 21.8 ps at SS and hold
-0.8 ps at FF.
+the logic alone 25.90 mW against 26.15 mW. The layout of release 1.4 draws
+45.72 mW (macros 19.93 mW), with setup +19.8 ps at SS and hold +2.7 ps at FF
+(r36).

@@ -355,6 +355,28 @@ the clocks are ideal.
      - 0
      - 0 (all four levels)
      - die 48,878; version 45.82 mW at TT
+   * - `r35 <r35_stream_error_scan_enable.rst>`_
+     - c58471d to 1ee54b8
+     - the ``stream_error`` repair and ``scan_en`` timed in shift: all four
+       levels laid out again; ring inputs given 30 ps of flow hold margin
+       after sign-off's timing found misses that the flow did not see
+     - +13.3 (flow, release 1.0; ECO +12.4, grade +15.9, version +11.7)
+     - 0.0
+     - -14.3 (FF, ring input, first layout); +8.4 flow, final
+     - 0
+     - not run
+     - die 48,878; design 26,792 (release 1.0)
+   * - `r36 <r36_release_1_4.rst>`_
+     - 1ee54b8, c208e65
+     - whole sign-off of all four levels with figures recorded: SIGNOFF
+       PASS on each after the ECO's edit list was mended; own checks pass
+       (release 1.4)
+     - 0.0 (release level +19.3; ECO level +14.8; grade +19.6; version +19.8)
+     - 0.0
+     - +3.1 (FF, grade; +8.2 release level, +8.6 ECO, version +2.7)
+     - 0
+     - 0 (all four levels)
+     - die 48,878; version 45.72 mW at TT
 
 From r04 on, slack and DRC are sign-off's figures, and the DRC deck runs on
 the sample of windows that the sign-off command draws (113 of 561 up to
