@@ -467,9 +467,9 @@ in its SRAM's place. Its review added cases 35 to 42 to the review table.
      - met
    * - throughput and latency
      - at least 1.99 pixels a cycle; latencies as release 1.1
-     - 2.00; first word 23 cycles after the last input that it needs (its
-       first stream words, corner rows 0 and 1 and, with overdrive, the first
-       frame-store response)
+     - 2.00; first word 23 cycles after its last needed input in
+       ``workload`` (its first six stream words, the last beat of corner row 1
+       and, with overdrive, the first frame-store response)
      - met
    * - functional sign-off checks
      - bench, coverage, mutants, gate-level simulation, equivalence
@@ -552,9 +552,9 @@ all four levels with their figures recorded, and every own check passed:
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
 
-Throughput (2.00 pixels a cycle), latency (first word 23 cycles after the
-last input that it needs), the SLVT share, DRC, LVS and the outline are met
-on every level, as r36 gives.
+Throughput (2.00 pixels a cycle), latency (first word 23 cycles after its
+last needed input in ``workload``), the SLVT share, DRC, LVS and the outline
+are met on every level, as r36 gives.
 
 Known weaknesses
 ----------------
